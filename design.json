@@ -1,0 +1,49 @@
+{
+  "top": "mannheim_bpu",
+  "files": [
+    "rtl/bpu_pkg.sv",
+    "rtl/bpu_reset_sync.sv",
+    "rtl/bpu_clock_gate.sv",
+    "rtl/bpu_sram_256x64.sv",
+    "rtl/bpu_sram_256x128.sv",
+    "rtl/bpu_sram_64x256.sv",
+    "rtl/bpu_hash.sv",
+    "rtl/bpu_lookup.sv",
+    "rtl/bpu_fast.sv",
+    "rtl/bpu_base.sv",
+    "rtl/bpu_tagged_bank.sv",
+    "rtl/bpu_provider.sv",
+    "rtl/bpu_history.sv",
+    "rtl/bpu_update.sv",
+    "rtl/mannheim_bpu.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mannheim_bpu_tb",
+    "files": ["model/bpu_model.sv", "tb/mannheim_bpu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=flush_reuse +seed=3",
+      "+test=override +seed=4",
+      "+test=redirect +seed=5",
+      "+test=config +seed=6",
+      "+test=reset_mid +seed=7",
+      "+test=reset_handshake +seed=8",
+      "+test=reset_random +seed=9"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bpu_model.sv",
+  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_lookup_rate", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
