@@ -26,6 +26,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
@@ -36,7 +37,8 @@
       "+test=config +seed=6",
       "+test=reset_mid +seed=7",
       "+test=reset_handshake +seed=8",
-      "+test=reset_random +seed=9"
+      "+test=reset_random +seed=9",
+      "+test=training +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -160,8 +160,8 @@ Cycle Work
       write buffer under the request's tag at the end of the cycle.
 2     Fast: read data, half select, first-taken slot, into the fast answer
       registers. Tagged: each bank compares both ways and registers hit,
-      way, the 48 counter bits of the hit way and its useful counter. Base:
-      the selected half is registered.
+      way, the direction bits of the hit way and its useful counter. Base:
+      the directions of the selected half are registered.
 3     The fast answer is at the ports. The provider is selected and the
       tagged answer is compared with the fast one, into the tagged answer
       registers. At the end of the cycle the fast taken flag is inserted
@@ -257,6 +257,11 @@ cycle *r+1*. At the end of *r+2* the pointer and every fold are loaded from
 it, and at the end of *r+3* the bit ``redir_taken`` is inserted. A request
 accepted in *r+3* therefore sees the restored history. ``req_ready`` and
 ``redir_ready`` are low in *r+1* and *r+2*.
+
+A second redirect can be accepted in *r+3* at the earliest. It then wins
+over the first one's insertion at the end of *r+3*, so that bit of
+``redir_taken`` is never written to the ring, and the second restore
+follows.
 
 The checkpoint read data is chosen in this order: the newest entry of the
 checkpoint write buffer with that tag, else the macro's read data if the tag
