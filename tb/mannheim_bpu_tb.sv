@@ -267,12 +267,20 @@ module mannheim_bpu_tb;
   logic [41:0] plan_request_addr;
   logic [5:0]  plan_request_tag;
   logic        plan_update;
+  logic [1:0]  plan_update_op;
   logic [41:0] plan_update_addr;
+  logic [15:0] plan_update_branches;
   logic [15:0] plan_update_taken;
   logic        plan_update_mispred;
+  logic [3:0]  plan_update_slot;
   logic [5:0]  plan_update_tag;
   logic        plan_redirect;
   logic [5:0]  plan_redirect_tag;
+  logic        plan_redirect_taken;
+  logic        plan_redirect_unwritten;
+
+  // Tags whose checkpoints a directed sequence still needs
+  logic        tag_reserved [64];
 
   // Offers held on the channels
   logic        update_offered;
@@ -464,7 +472,7 @@ module mannheim_bpu_tb;
   function automatic int pick_tag();
     int eligible [$];
     for (int i = free_tags.size() - 1; i >= 0; i--)
-      if (!block_live[free_tags[i]] && tag_free_from[free_tags[i]] <= now)
+      if (!block_live[free_tags[i]] && tag_free_from[free_tags[i]] <= now && !tag_reserved[free_tags[i]])
         eligible.push_back(free_tags[i]);
     if (eligible.size() == 0)
       return -1;
@@ -1082,25 +1090,25 @@ module mannheim_bpu_tb;
     end
   endtask
 
-  // Drive the planned transfers, training updates on slot 0 only
+  // Drive the planned transfers
   task automatic drive_plan();
     req_flush = 1'b0;
     req_valid = plan_request;
     req_addr = plan_request_addr;
     req_tag = plan_request_tag;
     upd_valid = plan_update;
-    upd_op = 2'd0;
+    upd_op = plan_update_op;
     upd_addr = plan_update_addr;
-    upd_br_mask = 16'h0001;
+    upd_br_mask = plan_update_branches;
     upd_taken_mask = plan_update_taken;
     upd_mispred = plan_update_mispred;
-    upd_mispred_slot = 4'd0;
+    upd_mispred_slot = plan_update_slot;
     upd_meta = {18'd0, plan_update_tag};
     update_block = -1;
     redir_valid = plan_redirect;
     redir_tag = plan_redirect_tag;
-    redir_taken = 1'b0;
-    redirect_block = plan_redirect ? int'(plan_redirect_tag) : -1;
+    redir_taken = plan_redirect_taken;
+    redirect_block = plan_redirect && !plan_redirect_unwritten ? int'(plan_redirect_tag) : -1;
     plan_request = 1'b0;
     plan_update = 1'b0;
     plan_redirect = 1'b0;
@@ -1573,30 +1581,440 @@ module mannheim_bpu_tb;
     taken_cycle = now;
   endtask
 
-  task automatic direct_update(logic [41:0] addr, logic taken, logic mispred, int tag);
+  task automatic direct_packet(logic [1:0] op, logic [41:0] addr, logic [15:0] branches,
+                               logic [15:0] taken, logic mispred, logic [3:0] slot, int tag);
     do begin
       plan_update = 1'b1;
+      plan_update_op = op;
       plan_update_addr = addr;
-      plan_update_taken = {15'd0, taken};
+      plan_update_branches = branches;
+      plan_update_taken = taken;
       plan_update_mispred = mispred;
+      plan_update_slot = slot;
       plan_update_tag = 6'(tag);
       cycle();
     end while (!(upd_valid && upd_ready));
   endtask
 
-  task automatic direct_redirect(int tag, output longint taken_cycle);
+  // Training update on slot 0 only
+  task automatic direct_update(logic [41:0] addr, logic taken, logic mispred, int tag);
+    direct_packet(2'd0, addr, 16'h0001, {15'd0, taken}, mispred, 4'd0, tag);
+  endtask
+
+  // Training update on every slot. A misprediction names slot 15, so that no slot is left out.
+  task automatic direct_train(logic [41:0] addr, logic [15:0] taken, logic mispred, int tag);
+    direct_packet(2'd0, addr, 16'hffff, taken, mispred, 4'd15, tag);
+  endtask
+
+  task automatic direct_config(logic [1:0] value);
+    direct_packet(2'd1, {40'd0, value}, '0, '0, 1'b0, 4'd0, 0);
+  endtask
+
+  task automatic direct_redirect(int tag, logic taken, output longint taken_cycle);
     do begin
       plan_redirect = 1'b1;
       plan_redirect_tag = 6'(tag);
+      plan_redirect_taken = taken;
       cycle();
     end while (!(redir_valid && redir_ready));
     taken_cycle = now;
+  endtask
+
+  // Redirect naming a tag not written since reset
+  task automatic direct_unwritten_redirect(int tag, logic taken, output longint taken_cycle);
+    plan_redirect_unwritten = 1'b1;
+    direct_redirect(tag, taken, taken_cycle);
+    plan_redirect_unwritten = 1'b0;
   endtask
 
   task automatic wait_engine_idle();
     while (model.queue_count != 0 || model.job_count != 0 || in_flight.size() != 0)
       cycle();
     run_cycles(2);
+  endtask
+
+  // Pinned history. A restore of the anchor followed by its fast taken flag rebuilds the history
+  // that the pinned block, accepted three cycles after the anchor, got by insertion.
+  localparam int TABLES = 6;
+  localparam int CHAINS = 4;
+  localparam int PAIRS = 16;
+
+  int           pin_anchor;
+  int           pin_block;
+  logic         pin_taken;
+  logic         pin_unwritten;
+  logic [7:0]   pin_index_fold [TABLES];
+  logic [11:0]  pin_tag_fold [TABLES];
+  logic [202:0] restored_ones;
+  logic [202:0] restored_zeros;
+  logic [23:0]  lookup_meta [$];
+
+  // Model history as a checkpoint row
+  function automatic logic [202:0] model_history_row();
+    logic [202:0] row;
+    row = '0;
+    row[8:0] = model.history.ptr;
+    row[16:9] = model.history.fast;
+    for (int i = 0; i < TABLES; i++) begin
+      row[17 + 31 * i +: 8] = model.history.index[i];
+      row[25 + 31 * i +: 12] = model.history.tag1[i];
+      row[37 + 31 * i +: 11] = model.history.tag2[i];
+    end
+    return row;
+  endfunction
+
+  // Anchor, then pinned block three cycles later
+  task automatic pin_history(logic [41:0] pinned_addr);
+    longint anchor_cycle;
+    longint pinned_cycle;
+    logic [202:0] row;
+    pin_anchor = pick_tag();
+    direct_request(random_addr(), pin_anchor, anchor_cycle);
+    cycle();
+    row = model_history_row();
+    restored_ones |= row;
+    restored_zeros |= ~row;
+    cycle();
+    pin_block = pick_tag();
+    direct_request(pinned_addr, pin_block, pinned_cycle);
+    if (pinned_cycle != anchor_cycle + 3 || !(fast_valid && fast_tag == 6'(pin_anchor)))
+      bench_fail("pinned block not taken three cycles after its anchor");
+    pin_taken = fast_taken;
+    tag_reserved[pin_block] = 1'b1;
+    cycle();
+    for (int i = 0; i < TABLES; i++) begin
+      pin_index_fold[i] = model.history.index[i];
+      pin_tag_fold[i] = model.history.tag1[i] ^ {model.history.tag2[i], 1'b0};
+    end
+  endtask
+
+  // Lookups with the pinned history, three per restore
+  task automatic pinned_lookups(logic [41:0] addrs [$]);
+    longint redirect_cycle;
+    longint taken_cycle;
+    int tags [3];
+    int count;
+    lookup_meta.delete();
+    for (int first = 0; first < addrs.size(); first += 3) begin
+      wait_engine_idle();
+      if (pin_unwritten)
+        direct_unwritten_redirect(pin_anchor, pin_taken, redirect_cycle);
+      else
+        direct_redirect(pin_anchor, pin_taken, redirect_cycle);
+      run_cycles(2);
+      count = addrs.size() - first < 3 ? addrs.size() - first : 3;
+      for (int j = 0; j < count; j++) begin
+        tags[j] = pick_tag();
+        direct_request(addrs[first + j], tags[j], taken_cycle);
+        if (taken_cycle != redirect_cycle + 3 + j)
+          bench_fail("pinned lookup not taken in the three cycles after the restore");
+      end
+      wait_engine_idle();
+      for (int j = 0; j < count; j++)
+        lookup_meta.push_back(block_meta[tags[j]]);
+    end
+  endtask
+
+  // Enter directed mode, overrides off
+  task automatic directed_start(logic clear);
+    random_settings();
+    clear_permille = 0;
+    config_permille = 0;
+    stale_percent = 0;
+    run_random(300 + below(300));
+    quiet_settings();
+    backlog_limit = 0;
+    run_cycles(8);
+    while (update_offered || redirect_offered)
+      cycle();
+    if (clear)
+      send_packet(2'd2, 2'b00);
+    send_packet(2'd1, 2'b10);
+    while (update_offered || model.queue_count != 0 || now <= model.sweep_last + 2)
+      cycle();
+    backlog_limit = 64;
+    direct_mode = 1'b1;
+    wait_engine_idle();
+  endtask
+
+  // Leave directed mode
+  task automatic directed_end();
+    direct_config(2'b11);
+    wait_engine_idle();
+    for (int tag = 0; tag < 64; tag++)
+      tag_reserved[tag] = 1'b0;
+    direct_mode = 1'b0;
+  endtask
+
+  // Entries trained with the history of the first blocks after reset, looked up after a
+  // redirect that names an unwritten tag and so restores the reset history
+  task automatic reset_history_lookups();
+    logic [41:0] addrs [$];
+    int full_hits;
+    direct_mode = 1'b1;
+    direct_config(2'b10);
+    wait_engine_idle();
+    pin_history(random_addr());
+    for (int k = 0; k < 3; k++) begin
+      addrs.push_back(random_addr());
+      for (int n = 0; n < TABLES; n++)
+        direct_train(addrs[k], 16'(random32()), 1'b1, pin_block);
+    end
+
+    // Unwritten tag in place of the anchor
+    pin_anchor = -1;
+    for (int tag = 0; tag < 64; tag++)
+      if (pin_anchor < 0 && !tag_used[tag] && !block_live[tag])
+        pin_anchor = tag;
+    tag_reserved[pin_anchor] = 1'b1;
+    pin_unwritten = 1'b1;
+    pinned_lookups(addrs);
+    pin_unwritten = 1'b0;
+    full_hits = 0;
+    foreach (lookup_meta[k])
+      if (lookup_meta[k][23:21] == 3'(TABLES))
+        full_hits++;
+    $display("training: %0d of 3 lookups after the restore of the reset history hit every table", full_hits);
+    if (full_hits < 2)
+      bench_fail("lookups after the restore of the reset history missed their entries");
+    directed_end();
+  endtask
+
+  // Address with a set row offset and tag part
+  function automatic logic [41:0] placed_addr(logic [7:0] row, logic [11:0] tag_part);
+    logic [41:0] addr;
+    addr = random_addr();
+    addr[0] = 1'b0;
+    addr[16:9] = addr[8:1] ^ row;
+    addr[32:21] = addr[20:9] ^ tag_part;
+    return addr;
+  endfunction
+
+  // Walk chains, ways 0 and 1 of two row groups
+  logic [41:0] chain_addr [CHAINS];
+  logic [15:0] chain_pattern [CHAINS];
+  logic [15:0] chain_half [CHAINS];
+  logic [41:0] intruder_addr [2];
+
+  // Taken mask of a walk step. The allocation goes against the table's final pattern, then
+  // come six steps with it, nine against and six with it. Table 1 ends with two against and
+  // one with it, which leaves its useful counter at 1 although the base table follows it.
+  function automatic logic [15:0] walk_taken(int chain, int table_number, int step);
+    logic [15:0] final_pattern;
+    logic with_pattern;
+    final_pattern = table_number % 2 == 1 ? chain_pattern[chain] : ~chain_pattern[chain];
+    with_pattern = (step >= 1 && step <= 6) || (step >= 16 && step <= 21) || step == 24;
+    return with_pattern ? final_pattern : ~final_pattern;
+  endfunction
+
+  // Branch mask of a walk step. At each end of the range the counters are pushed once past the
+  // limit on one half of the slots, then on the other, so that every slot takes exactly one
+  // saturating step and holds 7 or 0 untouched for one step before the next run. A second
+  // saturating step would hide a counter that leaves 0 and comes back.
+  function automatic logic [15:0] walk_branches(int chain, int step);
+    if (step == 5 || step == 14)
+      return chain_half[chain];
+    if (step == 6 || step == 15)
+      return ~chain_half[chain];
+    return 16'hffff;
+  endfunction
+
+  function automatic int walk_steps(int table_number);
+    return table_number == 1 ? 25 : 22;
+  endfunction
+
+  // Table walked by a chain in a phase. Way 1 of a table is filled one phase after way 0,
+  // once the way 0 entry has a useful counter above 0.
+  function automatic int walk_table(int chain, int phase);
+    if (chain % 2 == 1)
+      return phase - 1;
+    return phase <= TABLES ? phase : 0;
+  endfunction
+
+  // Counter walk over every table and way
+  task automatic table_walk(int round);
+    logic [7:0] row;
+    logic [11:0] tag_part [3];
+    logic [41:0] addrs [$];
+    logic [41:0] all_addrs [$];
+    logic distinct;
+    int chain;
+    int table_number;
+    int failures;
+
+    directed_start(1'b1);
+
+    // Addresses with distinct base rows
+    row = 8'(random32());
+    tag_part[0] = 12'(random32());
+    tag_part[1] = tag_part[0] ^ 12'(1 + below(4095));
+    do
+      tag_part[2] = 12'(random32());
+    while (tag_part[2] == tag_part[0] || tag_part[2] == tag_part[1]);
+    do begin
+      for (int g = 0; g < 2; g++) begin
+        chain_addr[2 * g] = placed_addr(g == 0 ? row : ~row, g == 0 ? tag_part[0] : ~tag_part[0]);
+        chain_addr[2 * g + 1] = placed_addr(g == 0 ? row : ~row, g == 0 ? tag_part[1] : ~tag_part[1]);
+        intruder_addr[g] = placed_addr(g == 0 ? row : ~row, g == 0 ? tag_part[2] : ~tag_part[2]);
+      end
+      all_addrs = {chain_addr[0], chain_addr[1], chain_addr[2], chain_addr[3], intruder_addr[0],
+                   intruder_addr[1]};
+      distinct = 1'b1;
+      foreach (all_addrs[i])
+        for (int j = 0; j < i; j++)
+          if (all_addrs[i][8:1] == all_addrs[j][8:1])
+            distinct = 1'b0;
+    end while (!distinct);
+    for (int c = 0; c < CHAINS; c++)
+      chain_pattern[c] = 16'(random32());
+    addrs = {chain_addr[0], chain_addr[1], chain_addr[2], chain_addr[3]};
+
+    pin_history(random_addr());
+    failures = model.count_alloc_failures;
+
+    // Phases, way 0 chains first. Step 3 is mispredicted on a random slot with allocation off.
+    for (int phase = 1; phase <= TABLES + 1; phase++) begin
+      for (int c = 0; c < CHAINS; c++)
+        chain_half[c] = 16'(random32());
+      for (int step = 0; step < (phase <= 2 ? 25 : 22); step++) begin
+        if (step == 3)
+          direct_config(2'b00);
+        for (int order = 0; order < CHAINS; order++) begin
+          chain = order < 2 ? 2 * order : 2 * order - 3;
+          table_number = walk_table(chain, phase);
+          if (table_number > 0 && step < walk_steps(table_number))
+            direct_packet(2'd0, chain_addr[chain], walk_branches(chain, step),
+                          walk_taken(chain, table_number, step), step == 0 || step == 3,
+                          step == 3 ? 4'(random32()) : 4'd15, pin_block);
+        end
+        if (step == 3)
+          direct_config(2'b10);
+        pinned_lookups(addrs);
+      end
+
+      // Check provider table and way
+      for (int c = 0; c < CHAINS; c++) begin
+        table_number = c % 2 == 0 ? (phase <= TABLES ? phase : TABLES) : phase - 1;
+        if (table_number > 0 && (int'(lookup_meta[c][8:6]) != table_number || lookup_meta[c][9] != c[0]))
+          bench_fail($sformatf("walk chain %0d provided from table %0d way %0d in phase %0d", c,
+                               lookup_meta[c][8:6], lookup_meta[c][9], phase));
+      end
+      $display("training: walk round %0d, phase %0d done at cycle %0d", round, phase, now);
+    end
+
+    // Failed and replacing allocations
+    for (int n = 0; n < 6; n++) begin
+      if (n == 4)
+        direct_config(2'b00);
+      for (int g = 0; g < 2; g++)
+        direct_train(n < 4 ? intruder_addr[g] : chain_addr[2 * g], 16'(random32()), 1'b1, pin_block);
+      if (n == 4)
+        direct_config(2'b10);
+      pinned_lookups(all_addrs);
+      if (n == 0)
+        for (int c = 0; c < CHAINS; c++)
+          if (lookup_meta[c][15:14] != 2'd1)
+            bench_fail($sformatf("walk chain %0d has useful counter %0d after the failed allocation",
+                                 c, lookup_meta[c][15:14]));
+    end
+    if (model.count_alloc_failures - failures < 4)
+      bench_fail("walk intruders did not fail to allocate");
+    directed_end();
+  endtask
+
+  // Replace the pinned block's history bit and add one more through two restores, since the
+  // fast answers of the anchors are mostly not taken
+  task automatic insert_random_bits();
+    longint redirect_cycle;
+    longint taken_cycle;
+    int filler;
+    wait_engine_idle();
+    direct_redirect(pin_block, random32()[0], redirect_cycle);
+    run_cycles(2);
+    filler = pick_tag();
+    direct_request(random_addr(), filler, taken_cycle);
+    wait_engine_idle();
+    direct_redirect(filler, random32()[0], redirect_cycle);
+    run_cycles(2);
+  endtask
+
+  // Sweep pairs
+  int          pair_anchor [PAIRS];
+  logic        pair_taken [PAIRS];
+  int          pair_block [PAIRS];
+  logic [41:0] pair_addr [PAIRS];
+  logic [7:0]  pair_index_fold [PAIRS][TABLES];
+  logic [11:0] pair_tag_fold [PAIRS][TABLES];
+
+  // Address that meets the entry of pair 'from' in one table when looked up with the history of
+  // pair 'to'
+  function automatic logic [41:0] alias_addr(int from, int to, int table_number);
+    logic [41:0] addr;
+    addr = pair_addr[from];
+    addr[8:1] = addr[8:1] ^ pair_index_fold[from][table_number - 1] ^ pair_index_fold[to][table_number - 1];
+    addr[32:21] = addr[32:21] ^ pair_tag_fold[from][table_number - 1] ^ pair_tag_fold[to][table_number - 1];
+    return addr;
+  endfunction
+
+  // History sweep. An alias meets another pair's entry only if the folds of both histories are
+  // right.
+  task automatic history_sweep();
+    logic [41:0] addrs [$];
+    int full_hits;
+    int alias_hits;
+    int first_table;
+    int second_table;
+
+    directed_start(1'b0);
+
+    // Pairs before the clear, while the fast table is trained
+    for (int k = 0; k < PAIRS; k++) begin
+      pin_history(random_addr());
+      pair_anchor[k] = pin_anchor;
+      pair_taken[k] = pin_taken;
+      pair_block[k] = pin_block;
+      for (int i = 0; i < TABLES; i++) begin
+        pair_index_fold[k][i] = pin_index_fold[i];
+        pair_tag_fold[k][i] = pin_tag_fold[i];
+      end
+      insert_random_bits();
+    end
+
+    // Clear, then allocate every pair
+    direct_packet(2'd2, '0, '0, '0, 1'b0, 4'd0, 0);
+    while (model.queue_count != 0 || now <= model.sweep_last + 2)
+      cycle();
+    for (int k = 0; k < PAIRS; k++) begin
+      pair_addr[k] = random_addr();
+      for (int n = 0; n < TABLES; n++)
+        direct_train(pair_addr[k], 16'(random32()), 1'b1, pair_block[k]);
+    end
+
+    // Restore the newest anchor first, since a restore frees the younger blocks
+    full_hits = 0;
+    alias_hits = 0;
+    for (int k = PAIRS - 1; k >= 0; k--) begin
+      pin_anchor = pair_anchor[k];
+      pin_taken = pair_taken[k];
+      first_table = (2 * k) % TABLES + 1;
+      second_table = (2 * k + 1) % TABLES + 1;
+      addrs = {pair_addr[k], alias_addr((k + 1) % PAIRS, k, first_table),
+               alias_addr((k + 2) % PAIRS, k, second_table)};
+      pinned_lookups(addrs);
+      if (lookup_meta[0][23:21] == 3'(TABLES))
+        full_hits++;
+      if (int'(lookup_meta[1][8:6]) >= first_table)
+        alias_hits++;
+      if (int'(lookup_meta[2][8:6]) >= second_table)
+        alias_hits++;
+    end
+    $display("training: history sweep, %0d of %0d restored lookups hit every table, %0d of %0d aliases hit their table",
+             full_hits, PAIRS, alias_hits, 2 * PAIRS);
+    $display("training: %0d of 203 checkpoint bits restored both as 0 and as 1",
+             $countones(restored_ones & restored_zeros));
+    if (full_hits < PAIRS * 3 / 4 || alias_hits < PAIRS * 3 / 2)
+      bench_fail("history sweep lookups missed their entries");
+    directed_end();
   endtask
 
   // Build entries of one address in tagged tables 1 to 5
@@ -1642,6 +2060,9 @@ module mannheim_bpu_tb;
     apply_reset(4);
     quiet_settings();
     wait_reset_done();
+    restored_ones = '0;
+    restored_zeros = '0;
+    reset_history_lookups();
     for (int round = 0; round < 4; round++) begin
       random_settings();
       clear_permille = 0;
@@ -1666,14 +2087,14 @@ module mannheim_bpu_tb;
       anchor = pick_tag();
       direct_request(random_addr(), anchor, taken_cycle);
       run_cycles(5);
-      direct_redirect(anchor, redirect_cycle);
+      direct_redirect(anchor, 1'b0, redirect_cycle);
       run_cycles(2);
       pinned = pick_tag();
       direct_request(random_addr(), pinned, taken_cycle);
       if (taken_cycle != redirect_cycle + 3)
         bench_fail("directed lookup not taken three cycles after the redirect");
       run_cycles(2);
-      direct_redirect(anchor, taken_cycle);
+      direct_redirect(anchor, 1'b0, taken_cycle);
       if (taken_cycle != redirect_cycle + 6)
         bench_fail("directed redirect not taken six cycles after the first");
 
@@ -1698,7 +2119,7 @@ module mannheim_bpu_tb;
         bench_fail("directed sequence did not give a failed allocation");
 
       // Look the three addresses up with the history of the updates
-      direct_redirect(anchor, redirect_cycle);
+      direct_redirect(anchor, 1'b0, redirect_cycle);
       run_cycles(2);
       direct_request(addr_b, pick_tag(), taken_cycle);
       direct_request(addr_c, pick_tag(), taken_cycle);
@@ -1713,6 +2134,11 @@ module mannheim_bpu_tb;
                round, row, taken_cycle - 2);
       direct_mode = 1'b0;
     end
+
+    // Counter walks and history sweep
+    for (int round = 0; round < 2; round++)
+      table_walk(round);
+    history_sweep();
   endtask
 
   // End of run
@@ -1798,6 +2224,7 @@ module mannheim_bpu_tb;
       block_position[tag] = -1;
       tag_free_from[tag] = 0;
       tag_used[tag] = 1'b0;
+      tag_reserved[tag] = 1'b0;
       stale_meta[tag] = '0;
       free_tags.push_back(tag);
     end
@@ -1818,12 +2245,18 @@ module mannheim_bpu_tb;
     plan_request_addr = '0;
     plan_request_tag = '0;
     plan_update = 1'b0;
+    plan_update_op = 2'd0;
     plan_update_addr = '0;
+    plan_update_branches = '0;
     plan_update_taken = '0;
     plan_update_mispred = 1'b0;
+    plan_update_slot = '0;
     plan_update_tag = '0;
     plan_redirect = 1'b0;
     plan_redirect_tag = '0;
+    plan_redirect_taken = 1'b0;
+    plan_redirect_unwritten = 1'b0;
+    pin_unwritten = 1'b0;
     redirect_on_answer = 1'b0;
     update_on_answer = 1'b0;
     pressure_armed = 1'b0;
