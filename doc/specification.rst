@@ -25,7 +25,7 @@ Parameters
 =================== ======= ================================================
 Parameter           Value   Meaning
 =================== ======= ================================================
-``NUM_TAGGED``      6       tagged tables, 5 to 7 accepted
+``NUM_TAGGED``      7       tagged tables, 5 to 7 accepted
 Block address       42 bits address of a 64-byte block (byte address 47:6)
 Slots               16      instruction slots per block
 Fetch tag           6 bits  64 blocks in flight
@@ -85,7 +85,7 @@ A 3-bit counter predicts taken when its upper bit is set. A way hits when it
 is valid and its tag equals the lookup's tag. If both ways hit, way 0 is used.
 
 A checkpoint row holds the history that a lookup used, 9 + 8 + 31N bits
-(203 for N = 6), with the unused upper bits written 0:
+(234 for N = 7), with the unused upper bits written 0:
 
 ============================ ======================================
 Bits                         Field

@@ -1,7 +1,7 @@
 // Mannheim-BPU reference model
 
 module bpu_model #(
-  parameter int NUM_TAGGED = 6
+  parameter int NUM_TAGGED = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,7 +3,7 @@
 package bpu_pkg;
 
   // Tagged table count, 5 to 7
-  parameter int NUM_TAGGED = 6;
+  parameter int NUM_TAGGED = 7;
 
   // Ports and fields
   localparam int ADDRESS_WIDTH = 42;

@@ -1635,7 +1635,8 @@ module mannheim_bpu_tb;
 
   // Pinned history. A restore of the anchor followed by its fast taken flag rebuilds the history
   // that the pinned block, accepted three cycles after the anchor, got by insertion.
-  localparam int TABLES = 6;
+  localparam int TABLES = 7;
+  localparam int CHECKPOINT_BITS = 17 + 31 * TABLES;
   localparam int CHAINS = 4;
   localparam int PAIRS = 16;
 
@@ -1645,13 +1646,13 @@ module mannheim_bpu_tb;
   logic         pin_unwritten;
   logic [7:0]   pin_index_fold [TABLES];
   logic [11:0]  pin_tag_fold [TABLES];
-  logic [202:0] restored_ones;
-  logic [202:0] restored_zeros;
+  logic [CHECKPOINT_BITS-1:0] restored_ones;
+  logic [CHECKPOINT_BITS-1:0] restored_zeros;
   logic [23:0]  lookup_meta [$];
 
   // Model history as a checkpoint row
-  function automatic logic [202:0] model_history_row();
-    logic [202:0] row;
+  function automatic logic [CHECKPOINT_BITS-1:0] model_history_row();
+    logic [CHECKPOINT_BITS-1:0] row;
     row = '0;
     row[8:0] = model.history.ptr;
     row[16:9] = model.history.fast;
@@ -1667,7 +1668,7 @@ module mannheim_bpu_tb;
   task automatic pin_history(logic [41:0] pinned_addr);
     longint anchor_cycle;
     longint pinned_cycle;
-    logic [202:0] row;
+    logic [CHECKPOINT_BITS-1:0] row;
     pin_anchor = pick_tag();
     direct_request(random_addr(), pin_anchor, anchor_cycle);
     cycle();
@@ -1746,17 +1747,32 @@ module mannheim_bpu_tb;
     direct_mode = 1'b0;
   endtask
 
+  // Tagged row of an address before the history fold
+  function automatic logic [7:0] row_offset(logic [41:0] addr);
+    return addr[8:1] ^ addr[16:9];
+  endfunction
+
   // Entries trained with the history of the first blocks after reset, looked up after a
-  // redirect that names an unwritten tag and so restores the reset history
+  // redirect that names an unwritten tag and so restores the reset history. The addresses
+  // have distinct row offsets, so that no entry takes the way of another.
   task automatic reset_history_lookups();
     logic [41:0] addrs [$];
+    logic [41:0] addr;
+    logic distinct;
     int full_hits;
     direct_mode = 1'b1;
     direct_config(2'b10);
     wait_engine_idle();
     pin_history(random_addr());
     for (int k = 0; k < 3; k++) begin
-      addrs.push_back(random_addr());
+      do begin
+        addr = random_addr();
+        distinct = 1'b1;
+        foreach (addrs[j])
+          if (row_offset(addrs[j]) == row_offset(addr))
+            distinct = 1'b0;
+      end while (!distinct);
+      addrs.push_back(addr);
       for (int n = 0; n < TABLES; n++)
         direct_train(addrs[k], 16'(random32()), 1'b1, pin_block);
     end
@@ -1775,7 +1791,7 @@ module mannheim_bpu_tb;
       if (lookup_meta[k][23:21] == 3'(TABLES))
         full_hits++;
     $display("training: %0d of 3 lookups after the restore of the reset history hit every table", full_hits);
-    if (full_hits < 2)
+    if (full_hits < 3)
       bench_fail("lookups after the restore of the reset history missed their entries");
     directed_end();
   endtask
@@ -1830,6 +1846,83 @@ module mannheim_bpu_tb;
       return phase - 1;
     return phase <= TABLES ? phase : 0;
   endfunction
+
+  // Walk entries looked up one at a time after the failed allocation, so that the useful counter
+  // of every table and way reaches the ports. An alias under a second pinned history meets one
+  // entry alone only if the fold differences are nonzero and distinct per table, so random bits
+  // are added until they are. The second anchor is used before a walk restore frees it.
+  task automatic walk_entry_lookups();
+    int walk_anchor;
+    int walk_block;
+    logic walk_taken_bit;
+    logic [7:0] walk_index_fold [TABLES];
+    logic [11:0] walk_tag_fold [TABLES];
+    logic [7:0] index_difference [TABLES];
+    logic [11:0] tag_difference [TABLES];
+    logic apart;
+    int tries;
+    logic [41:0] addrs [$];
+    logic [41:0] addr;
+    int provider;
+    int misses;
+
+    // Keep the walk's history
+    walk_anchor = pin_anchor;
+    walk_block = pin_block;
+    walk_taken_bit = pin_taken;
+    walk_index_fold = pin_index_fold;
+    walk_tag_fold = pin_tag_fold;
+
+    // Pin a second history whose folds differ from the walk's in every table
+    tries = 0;
+    do begin
+      if (tries > 0)
+        insert_random_bits();
+      pin_history(random_addr());
+      tag_reserved[pin_anchor] = 1'b1;
+      apart = 1'b1;
+      for (int t = 0; t < TABLES; t++) begin
+        index_difference[t] = walk_index_fold[t] ^ pin_index_fold[t];
+        tag_difference[t] = walk_tag_fold[t] ^ pin_tag_fold[t];
+        if (index_difference[t] == '0 && tag_difference[t] == '0)
+          apart = 1'b0;
+        for (int u = 0; u < t; u++)
+          if (index_difference[t] == index_difference[u] && tag_difference[t] == tag_difference[u])
+            apart = 1'b0;
+      end
+      tries++;
+    end while (!apart && tries < 16);
+    if (!apart)
+      bench_fail("no second history with fold differences apart in every table");
+
+    // Aliases of chain c in table t at position TABLES * c + t - 1
+    for (int c = 0; c < CHAINS; c++)
+      for (int t = 1; t <= TABLES; t++) begin
+        addr = chain_addr[c];
+        addr[8:1] = addr[8:1] ^ walk_index_fold[t - 1] ^ pin_index_fold[t - 1];
+        addr[32:21] = addr[32:21] ^ walk_tag_fold[t - 1] ^ pin_tag_fold[t - 1];
+        addrs.push_back(addr);
+      end
+    pinned_lookups(addrs);
+    misses = 0;
+    for (int c = 0; c < CHAINS; c++)
+      for (int t = 1; t <= TABLES; t++) begin
+        provider = int'(lookup_meta[TABLES * c + t - 1][8:6]);
+        if (provider != t || lookup_meta[TABLES * c + t - 1][9] != c[0])
+          misses++;
+      end
+    $display("training: %0d of %0d walk entries looked up alone after the failed allocation, second history after %0d tries",
+             CHAINS * TABLES - misses, CHAINS * TABLES, tries);
+    if (misses > 0)
+      bench_fail("walk entry aliases did not meet their entries alone");
+
+    // Back to the walk's history
+    pin_anchor = walk_anchor;
+    pin_block = walk_block;
+    pin_taken = walk_taken_bit;
+    pin_index_fold = walk_index_fold;
+    pin_tag_fold = walk_tag_fold;
+  endtask
 
   // Counter walk over every table and way
   task automatic table_walk(int round);
@@ -1911,11 +2004,13 @@ module mannheim_bpu_tb;
       if (n == 4)
         direct_config(2'b10);
       pinned_lookups(all_addrs);
-      if (n == 0)
+      if (n == 0) begin
         for (int c = 0; c < CHAINS; c++)
           if (lookup_meta[c][15:14] != 2'd1)
             bench_fail($sformatf("walk chain %0d has useful counter %0d after the failed allocation",
                                  c, lookup_meta[c][15:14]));
+        walk_entry_lookups();
+      end
     end
     if (model.count_alloc_failures - failures < 4)
       bench_fail("walk intruders did not fail to allocate");
@@ -1956,10 +2051,16 @@ module mannheim_bpu_tb;
     return addr;
   endfunction
 
+  // Row of a pair's address in a table
+  function automatic logic [7:0] pair_row(int pair, int table_number);
+    return row_offset(pair_addr[pair]) ^ pair_index_fold[pair][table_number - 1];
+  endfunction
+
   // History sweep. An alias meets another pair's entry only if the folds of both histories are
   // right.
   task automatic history_sweep();
     logic [41:0] addrs [$];
+    logic distinct;
     int full_hits;
     int alias_hits;
     int first_table;
@@ -1980,12 +2081,20 @@ module mannheim_bpu_tb;
       insert_random_bits();
     end
 
-    // Clear, then allocate every pair
+    // Clear, then allocate every pair. A pair shares no row with an earlier one in any table,
+    // since a later allocation would take the way of an entry whose useful counter is still 0.
     direct_packet(2'd2, '0, '0, '0, 1'b0, 4'd0, 0);
     while (model.queue_count != 0 || now <= model.sweep_last + 2)
       cycle();
     for (int k = 0; k < PAIRS; k++) begin
-      pair_addr[k] = random_addr();
+      do begin
+        pair_addr[k] = random_addr();
+        distinct = 1'b1;
+        for (int j = 0; j < k; j++)
+          for (int t = 1; t <= TABLES; t++)
+            if (pair_row(j, t) == pair_row(k, t))
+              distinct = 1'b0;
+      end while (!distinct);
       for (int n = 0; n < TABLES; n++)
         direct_train(pair_addr[k], 16'(random32()), 1'b1, pair_block[k]);
     end
@@ -2010,21 +2119,21 @@ module mannheim_bpu_tb;
     end
     $display("training: history sweep, %0d of %0d restored lookups hit every table, %0d of %0d aliases hit their table",
              full_hits, PAIRS, alias_hits, 2 * PAIRS);
-    $display("training: %0d of 203 checkpoint bits restored both as 0 and as 1",
-             $countones(restored_ones & restored_zeros));
-    if (full_hits < PAIRS * 3 / 4 || alias_hits < PAIRS * 3 / 2)
+    $display("training: %0d of %0d checkpoint bits restored both as 0 and as 1",
+             $countones(restored_ones & restored_zeros), CHECKPOINT_BITS);
+    if (full_hits < PAIRS || alias_hits < 2 * PAIRS)
       bench_fail("history sweep lookups missed their entries");
     directed_end();
   endtask
 
-  // Build entries of one address in tagged tables 1 to 5
+  // Build entries of one address in every tagged table but the last
   task automatic allocate_chain(logic [41:0] addr, int tag);
-    for (int table_number = 1; table_number <= 5; table_number++)
+    for (int table_number = 1; table_number < TABLES; table_number++)
       direct_update(addr, random32()[0], 1'b1, tag);
   endtask
 
-  // Add an entry in table 6 that disagrees with the one in table 5 and is right, so that its
-  // useful counter rises. The table 5 counter is first saturated so that it stays taken.
+  // Add an entry in the last table that disagrees with the one below it and is right, so that
+  // its useful counter rises. The lower counter is first saturated so that it stays taken.
   task automatic useful_entry(logic [41:0] addr, int tag);
     allocate_chain(addr, tag);
     for (int i = 0; i < 4; i++)
@@ -2300,6 +2409,10 @@ module mannheim_bpu_tb;
     recent_count = 0;
     slot_updates = 0;
     quiet_settings();
+
+    // Match the directed sequences' table count to the model
+    if (model.NUM_TAGGED != TABLES)
+      bench_fail($sformatf("testbench built for %0d tagged tables, model has %0d", TABLES, model.NUM_TAGGED));
 
     case (test_name)
       "workload": test_workload();
