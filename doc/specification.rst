@@ -444,3 +444,102 @@ buffer and the data registers of the lookup pipeline. The valid, taken and
 redirect flags of both answers are reset and not gated, and read 0 while
 their valid is low. Every flip-flop is a scan flip-flop, in 8 chains balanced
 within one flop. Until the chains are stitched, ``scan_out`` is driven low.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle with its long side to the south. Its area is the
+macros plus the standard cells of the floorplan database after scan
+replacement, divided by the starting utilization of 52%. With seven tagged
+tables the macros take 12,792 um2 and the cells 3,883 um2 (run
+``place-n7-trial`` in the run records), so the core is 253.3 um by 126.6 um
+and the die adds a 2.16 um margin on each side. The flow derives these
+figures from the netlist each time, so they follow the design.
+
+::
+
+  north +--------------------------------------------------------------+
+        | T1 |ch| T2 | T3 |ch| T4 |     | T5 |ch| T6 | T7 |         |base|
+        | MY |  | R0 | MY |  | R0 |     | MY |  | R0 | MY |  open   | R0 |
+        |    |  |    |    |  |    |     |    |  |    |    |  ground |    |
+        +----+  +----+----+  +----+ fast+----+  +----+----+ keep-+--+----+
+        |  update engine     lookup  |table|  provider  history |out | ckpt|
+        |  port registers in pin order      (MY)                     |  R0 |
+  south +--------------------------------------------------------------+
+          upd_ ... redir_ ... req_   clk rst_n   fast_ ... tage_ ... scan_
+
+The tagged macros (16.72 um by 84 um) stand along the north edge. Tables 1 to
+6 form mirrored pairs whose pin edges face a 16 um channel, which holds both
+banks' compare, modify and hold-buffer cells. Each macro's read data pins are
+at the south end of its pin edge, so the per-table results (hit, way, 16
+directions and the useful counter) leave the channels southward. With an odd
+table count the last table stands alone west of the checkpoint column, its
+pins facing the base table's across the open ground above the checkpoint.
+The fast table stands in a column between the second and third pairs, next
+to the middle of the south edge where its outputs leave, as low as the port
+registers allow (6.48 um above the core edge). The checkpoint table fills
+the south-east corner with its pins to the west, facing a placement keep-out
+of 15 um that keeps the pin field open for its 512 data pins. No other
+macro's pins are within 20 um of them. Every macro has a 2 um halo.
+
+The power grid has straps on M8 (horizontal) and M9 (vertical) only, with via
+stacks down to the M1 and M2 rails and to the macros' M4 pins. Every signal
+pin is on M5 on the south edge, in the order of the pin order file, with the
+groups spaced so that ``clk`` is at the middle.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================== ==============================================
+Rule                            Implementation
+=============================== ==============================================
+Clock trunk on M6 and M7        The clock nets from the root to the last
+                                buffer level above the leaf flops are routed
+                                with M6 and M7 as their only layers. Leaf nets
+                                use any signal layer.
+Placement padding               One site on each side of every flop, clock
+                                gate and cell with five or more signal pins,
+                                set before every legalization.
+Reserved tracks                 Every fourth track of the kit's M6 and M7
+                                track grids (index modulo 4 equal to 3) is
+                                blocked across the die before detailed
+                                routing. Via stacks of the grid to rails
+                                under a reserved M6 track step in y on M5 to
+                                the nearest free track.
+=============================== ==============================================
+
+The conformance report counts shapes in reserved tracks, trunk segments off
+M6 and M7, and padding lost in ECO placement on the routed database. Each
+count must be zero.
+
+Clocking and timing budget
+--------------------------
+
+The clock enters at the middle of the south edge. The tree is built from a
+``BUFx12f`` root with ``BUFx4`` to ``BUFx12f`` buffers, and the ICG cells
+are balanced with the flops that they drive.
+
+The period is 1,176 ps at the slow corner (SS, 0.63 V, 100 C), with 35 ps of
+setup uncertainty and 5% derate on cells and nets. The macros' timing views
+are typical only, so they are derated by 10%, and every figure that rests on
+them is an estimate. The macro's clock-to-output is 218 ps (240 ps derated)
+and its setup 50 ps.
+
+============================== ==================================================
+Path                           Budget
+============================== ==================================================
+Macro read data to register    1,176 - 35 - 240 - 30 (setup) = 871 ps for half
+(cycle 2)                      select and first-taken find, or tag compare and
+                               way select, plus the wire from the macro
+Input at 590 ps                1,176 - 35 - 590 - 30 = 521 ps to the first
+                               register (``req_flush_tag`` to the squash and
+                               history registers is the tightest)
+Input at 420 ps                691 ps to the first register
+Output at 470 ps               1,176 - 35 - 470 = 671 ps from the clock edge
+                               to the port
+Output at 530 ps               611 ps from the clock edge to the port
+============================== ==================================================
+
+Hold is checked at the fast corner with 8 ps of uncertainty. Macro inputs
+need about 50 ps of hold at the fast corner, so each channel keeps room for
+hold buffers.

@@ -1,0 +1,138 @@
+# Mannheim-BPU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+NUM_THREADS ?= 4
+export NUM_THREADS
+# Yosys's abc hangs with a long temporary path.
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+FLOW := build/flow
+LOGS := $(FLOW)/logs
+STAMPS := $(FLOW)/stamps
+OPENROAD := openroad -no_init -no_splash -exit
+SIGNOFF_CONFIG := signoff/mannheim_bpu.toml
+
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+COMMON := flow/config.tcl flow/load.tcl
+
+.PHONY: all synth floorplan pdn gpl place cts route gds image check-floorplan check-floorplan-case \
+	early signoff ci clean FORCE
+
+all: gds
+
+# Rewrite a stage's stamp only when the hash of its inputs changes
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@sha256sum $(1) | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "make: inputs of $(@F) changed"; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS := design.json $(DESIGN_FILES) flow/config.tcl flow/synth.tcl
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+$(FLOW)/1_synth.v: $(STAMPS)/synth.hash
+	yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log > /dev/null
+	@grep -A16 "design hierarchy" $(FLOW)/reports/synth_stat.txt
+synth: $(FLOW)/1_synth.v
+
+# Floorplan, scan replacement, macros, pins and taps
+FLOORPLAN_INPUTS := $(FLOW)/1_synth.v $(COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
+	flow/pins.tcl flow/pin_order.tcl flow/pin_order.cfg
+$(STAMPS)/floorplan.hash: $(FLOW)/1_synth.v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+$(FLOW)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log | grep -E "^(scan|floorplan|macros|pins|flow):"
+floorplan: $(FLOW)/2_floorplan.odb
+
+# Power grid and reserved tracks
+PDN_INPUTS := $(FLOW)/2_floorplan.odb $(COMMON) flow/tracks.tcl flow/pdn.tcl
+$(STAMPS)/pdn.hash: $(FLOW)/2_floorplan.odb FORCE
+	$(call stamp,$(PDN_INPUTS))
+$(FLOW)/2_pdn.odb: $(STAMPS)/pdn.hash
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_pdn.log | grep -E "^(tracks|pdn|flow):|PSM-0040"
+pdn: $(FLOW)/2_pdn.odb
+
+# Global placement and scan stitching
+GPL_INPUTS := $(FLOW)/2_pdn.odb $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl constraints/func.sdc
+$(STAMPS)/gpl.hash: $(FLOW)/2_pdn.odb FORCE
+	$(call stamp,$(GPL_INPUTS))
+$(FLOW)/3_1_global.odb: $(STAMPS)/gpl.hash
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global.log | grep -E "^(scan|place|flow):"
+gpl: $(FLOW)/3_1_global.odb
+
+# Timing repair and detailed placement
+PLACE_INPUTS := $(FLOW)/3_1_global.odb $(COMMON) flow/detail_place.tcl flow/report.tcl constraints/func.sdc
+$(STAMPS)/place.hash: $(FLOW)/3_1_global.odb FORCE
+	$(call stamp,$(PLACE_INPUTS))
+$(FLOW)/3_place.odb: $(STAMPS)/place.hash
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_place.log | grep -E "^(place|flow):"
+	REPORT_STAGE=3_place $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/3_place_report.log | grep -E "^report:"
+place: $(FLOW)/3_place.odb
+
+# Clock tree
+CTS_INPUTS := $(FLOW)/3_place.odb $(COMMON) flow/cts.tcl constraints/func.sdc
+$(STAMPS)/cts.hash: $(FLOW)/3_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS))
+$(FLOW)/4_cts.odb: $(STAMPS)/cts.hash
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log | grep -E "^(cts|flow):"
+	REPORT_STAGE=4_cts $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/4_cts_report.log | grep -E "^report:"
+cts: $(FLOW)/4_cts.odb
+
+# Global and detailed routing
+ROUTE_INPUTS := $(FLOW)/4_cts.odb $(COMMON) flow/tracks.tcl flow/route.tcl constraints/func.sdc
+$(STAMPS)/route.hash: $(FLOW)/4_cts.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+$(FLOW)/5_route.odb: $(STAMPS)/route.hash
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log | grep -E "^(route|flow):"
+	REPORT_STAGE=5_route $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/5_route_report.log | grep -E "^report:"
+route: $(FLOW)/5_route.odb
+
+# Fill, netlist and GDS
+GDS_INPUTS := $(FLOW)/5_route.odb $(COMMON) flow/finish.tcl flow/gds.py
+$(STAMPS)/gds.hash: $(FLOW)/5_route.odb FORCE
+	$(call stamp,$(GDS_INPUTS))
+$(FLOW)/6_final.gds: $(STAMPS)/gds.hash
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log | grep -E "^(finish|flow):"
+	klayout -zz -r flow/gds.py -rd design=mannheim_bpu -rd def=$(FLOW)/6_final.def \
+		-rd out=$@ 2>&1 | tee $(LOGS)/6_gds.log | grep -E "^gds:"
+gds: $(FLOW)/6_final.gds
+
+# Layout picture of the latest stage
+image:
+	@stage=$$(for s in 6_final 5_route 4_cts 3_place 3_1_global 2_pdn 2_floorplan; do \
+		if [ -f $(FLOW)/$$s.odb ]; then echo $$s; break; fi; done); \
+	IMAGE_STAGE=$$stage $(OPENROAD) flow/image.tcl 2>&1 | grep "^image:"
+
+# Floorplan and scan targets on the placed design, and the same check seen failing on a bad input
+PLACED ?= $(FLOW)/3_place.odb
+check-floorplan: $(PLACED)
+	CHECK_DATABASE=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E "^check|Error"
+check-floorplan-case: $(PLACED)
+	@for case in tests/cases/check_floorplan/*.tcl; do \
+		if CHECK_DATABASE=$(PLACED) CHECK_CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E "^check|Error"; then \
+			echo "check-floorplan-case: $$case passed but must fail"; exit 1; \
+		else echo "check-floorplan-case: $$case failed as it must"; fi; \
+	done
+
+# Sign-off runs
+early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/mannheim_bpu.early
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS)
+
+# Continuous integration
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mannheim_bpu.function
+	$(MAKE) gpl
+	$(MAKE) early check-floorplan check-floorplan-case PLACED=$(FLOW)/3_1_global.odb
+
+clean:
+	rm -rf $(FLOW)
+
+FORCE:

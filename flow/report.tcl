@@ -1,0 +1,70 @@
+# Stage report with the functional constraints as written
+source flow/load.tcl
+set stage $::env(REPORT_STAGE)
+read_stage $stage
+set block [ord::get_db_block]
+
+# Read the constraints unchanged, with the built tree from the clock tree stage on
+if {$stage ni {3_1_global 3_place}} {
+    set ::clock_tree_built 1
+}
+tee -quiet -variable messages {read_sdc constraints/func.sdc}
+if {[regexp {\[(WARNING|ERROR) [^\n]*} $messages line]} {
+    error "report: constraints/func.sdc: $line"
+}
+set_parasitics
+if {$stage eq "5_route" || $stage eq "6_final"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+# Write the worst paths at each corner
+set file $reports_dir/$stage.func.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $file
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+# Print slack at the slow and fast corners
+proc slack {scene side} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+}
+set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
+set setup [slack slow max]
+puts [format "report: %s setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps (slow)" \
+    $stage $setup $tns [slack fast min] [slack slow min]]
+puts [format "report: setup target %.0f ps %s" $setup_target_ps [expr {$setup >= $setup_target_ps ? "met" : "missed"}]]
+puts "report: worst setup paths at the slow corner"
+tee -quiet -variable summary {report_checks -path_delay max -scenes slow -group_path_count 5 -format summary -digits 1}
+foreach line [split [string trim $summary] "\n"] {
+    puts "report:   $line"
+}
+
+# Count cells by unit and threshold flavour
+set units {}
+set flavours {}
+set total 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr total
+    set name [$inst getName]
+    if {[regexp {^(u_[a-z]+|bank\\?\[\d+\\?\])[./]} $name -> unit]} {
+        regsub -all {\\} $unit {} unit
+    } else {
+        set unit top
+    }
+    dict incr units $unit
+    regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
+    dict incr flavours $flavour
+}
+puts "report: $total placed cells without taps"
+dict for {unit count} [lsort -stride 2 $units] {
+    puts [format "report:   %-12s %6d" $unit $count]
+}
+dict for {flavour count} $flavours {
+    puts [format "report:   flavour %-3s %6d (%.1f%%)" $flavour $count [expr {100.0 * $count / $total}]]
+}

@@ -1,0 +1,41 @@
+# Mannheim-BPU routing
+source flow/load.tcl
+source flow/tracks.tcl
+read_stage 4_cts
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics
+puts "route: padding [pad_cells] cell masters"
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Route the clock on M6 and M7 and signals on M2 to M7
+# Global routing keeps a quarter of each lower layer spare for the detailed router. The reserved
+# tracks are already missing from the M6 and M7 grid, so those layers keep less.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.1
+# The track grid already leaves out the reserved tracks, so global routing counts three tracks in four.
+global_route -congestion_iterations 50 -congestion_report_file $reports_dir/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing 5_1_global_route
+
+# Repair what global routing moved, rerouting the changed nets
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# Block the reserved M6 and M7 tracks, then route in detail
+# Obstructions across the die upset the global router's estimates, so they are added only here.
+set obstructions [block_reserved_tracks]
+detailed_route -output_drc $reports_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Remove the obstructions, which the routed wires now respect
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+save_stage 5_route

@@ -1,0 +1,41 @@
+Runs
+====
+
+Every run that decided something, newest last. Slacks are at the slow corner
+(setup) and the fast corner (hold) as the flow's own timer reports them, with
+the SDC's derates and uncertainty and estimated parasitics before routing.
+Area is the core area. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - NUM_TAGGED
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Core (um2)
+     - Record
+   * - place-n6
+     - 6
+     - detailed placement
+     - 2.7
+     - 0
+     - -8.8
+     - \-
+     - \-
+     - 28,226
+     - :doc:`place-n6`
+   * - place-n7-trial
+     - 7
+     - clock tree
+     - 46.6
+     - 0
+     - 5.2
+     - \-
+     - \-
+     - 32,070
+     - :doc:`place-n7-trial`
