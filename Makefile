@@ -129,8 +129,8 @@ signoff: gds
 # Continuous integration
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mannheim_bpu.function
-	$(MAKE) gpl
-	$(MAKE) early check-floorplan check-floorplan-case PLACED=$(FLOW)/3_1_global.odb
+	$(MAKE) place
+	$(MAKE) early check-floorplan check-floorplan-case PLACED=$(FLOW)/3_place.odb
 
 clean:
 	rm -rf $(FLOW)
