@@ -21,7 +21,7 @@ DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 COMMON := flow/config.tcl flow/load.tcl
 
 .PHONY: all synth floorplan pdn gpl place cts route gds image check-floorplan check-floorplan-case \
-	early signoff ci clean FORCE
+	early signoff ci clean xcheck xcheck-case FORCE
 
 all: gds
 
@@ -120,6 +120,14 @@ check-floorplan-case: $(PLACED)
 		else echo "check-floorplan-case: $$case failed as it must"; fi; \
 	done
 
+# Four-state check of the control outputs after reset, and the same check seen failing on a bad input
+xcheck:
+	scripts/xcheck.sh
+xcheck-case:
+	@if scripts/xcheck.sh tests/cases/xcheck_unreset_flag.sv; then \
+		echo "xcheck-case: the unreset flag passed but must fail"; exit 1; \
+	else echo "xcheck-case: the unreset flag failed as it must"; fi
+
 # Sign-off runs
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/mannheim_bpu.early
@@ -129,6 +137,7 @@ signoff: gds
 # Continuous integration
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mannheim_bpu.function
+	$(MAKE) xcheck xcheck-case
 	$(MAKE) place
 	$(MAKE) early check-floorplan check-floorplan-case PLACED=$(FLOW)/3_place.odb
 

@@ -29,13 +29,13 @@ Area is the core area. A dash means the stage was not reached.
      - \-
      - 28,226
      - :doc:`place-n6`
-   * - place-n7-trial
+   * - place-n7
      - 7
      - clock tree
-     - 46.6
-     - 0
-     - 5.2
+     - -3.5
+     - -73.9
+     - 7.5
      - \-
      - \-
      - 32,070
-     - :doc:`place-n7-trial`
+     - :doc:`place-n7`
