@@ -461,31 +461,30 @@ figures from the netlist each time, so they follow the design.
 ::
 
   north +--------------------------------------------------------------+
-        | T1 |ch| T2 | T3 |ch| T4 |base|ch | T5 |ch| T6 |ch| T7 |        |
-        | MY |  | R0 | MY |  | R0 | MY |   | MY |  | R0 |  | R0 |  open  |
-        |    |  |    |    |  |    +----+   |    |  |    |  |    | ground |
-        +----+  +----+----+  +----+    |   +----+  +----+  +----+--+-----+
-        |  update engine         |fast|  provider   history   keep-| ckpt|
-        |  port registers        | MY |                       out  |  R0 |
+        | T1 |ch| T2 | T3 |ch| T4 |     | T5 |ch| T6 | T7 |  open   |base|
+        | MY |  | R0 | MY |  | R0 |     | MY |  | R0 | MY |  ground | R0 |
+        |    |  |    |    |  |    +----+    |  |    |    |         +----+
+        +----+  +----+----+  +----+fast+----+  +----+----+ keep-+-------+
+        |  update engine      lookup |MY  |  provider  history |out | ckpt|
+        |  port registers            |    |                    |    |  R0 |
   south +--------------------------------------------------------------+
           upd_ ... redir_ ... req_   clk rst_n   fast_ ... tage_ ... scan_
 
 The tagged macros (16.72 um by 84 um) stand along the north edge. Tables 1 to
 6 form mirrored pairs whose pin edges face a 16 um channel, which holds both
-banks' compare, modify and hold-buffer cells. The backs of the first two
-pairs abut. Each macro's read data pins are at the south end of its pin
-edge, so the per-table results (hit, way, 16 directions and the useful
-counter) leave the channels southward. The fast and base tables share the
-column between the second and third pairs, with their pins facing east
-across a channel of their own. The fast table stands at the south of that
-column, next to the middle of the south edge where its answer leaves, as low
-as the port registers allow (6.48 um above the core edge), and the base
-table at the north. With an odd table count the last table stands alone east
-of the third pair, its pins facing west across a channel of its own. The
-checkpoint table fills the south-east corner with its pins to the west,
-facing a placement keep-out of 15 um that keeps the pin field open for its
-512 data pins. No other macro's pins are within 20 um of them (35 um in
-``place-n7``). Every macro has a 2 um halo.
+banks' compare, modify and hold-buffer cells. Each macro's read data pins are
+at the south end of its pin edge, so the per-table results (hit, way, 16
+directions and the useful counter) leave the channels southward. With an odd
+table count the last table stands alone west of the checkpoint column, with
+its pins facing east across the open ground above the checkpoint toward the
+base table's pins. The base table fills the north-east corner with its pins
+to the west. The fast table stands in a column between the second and third
+pairs, next to the middle of the south edge where its answer leaves, as low
+as the port registers allow (6.48 um above the core edge), with its pins to
+the east. The checkpoint table fills the south-east corner with its pins to
+the west, facing a placement keep-out of 15 um that keeps the pin field open
+for its 512 data pins. No other macro's pins are within 20 um of them. Every
+macro has a 2 um halo.
 
 The power grid has straps on M8 (horizontal) and M9 (vertical) only, with via
 stacks down to the M1 and M2 rails and to the macros' M4 pins. Every signal

@@ -72,7 +72,6 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo 2.0
 set tagged_channel 16.0
-set table_channel 10.0
 set checkpoint_keepout 15.0
 set checkpoint_clearance 20.0
 set pin_order_file flow/pin_order.cfg

@@ -43,10 +43,18 @@ foreach inst [$block getInsts] {
     }
 }
 set tagged [lmap entry [lsort -integer -index 0 $tagged] {lindex $entry 1}]
-if {[llength $tagged] < 5 || [llength $tagged] > 7 || $fast eq "" || $base eq "" || $checkpoint eq ""} {
-    error "macros: expected five to seven tagged tables, a fast, a base and a checkpoint table"
+if {[llength $tagged] < 2 || $fast eq "" || $base eq "" || $checkpoint eq ""} {
+    error "macros: expected tagged tables, a fast, a base and a checkpoint table"
 }
-puts "macros: [llength $tagged] tagged tables, fast [$fast getName], base [$base getName], checkpoint [$checkpoint getName]"
+
+# Take the last table of an odd count out of the pairs
+# It stands alone west of the checkpoint column, its pins facing the base table's across open ground.
+set lone ""
+if {[llength $tagged] % 2} {
+    set lone [lindex $tagged end]
+    set tagged [lrange $tagged 0 end-1]
+}
+puts "macros: [expr {[llength $tagged] + ($lone ne "")}] tagged tables, fast [$fast getName], base [$base getName], checkpoint [$checkpoint getName]"
 
 proc macro_width {inst} {
     return [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
@@ -80,44 +88,54 @@ proc put_macro {inst x y orientation} {
 set port_rows 6.0
 set checkpoint_x [expr {$core_right - [macro_width $checkpoint]}]
 put_macro $checkpoint $checkpoint_x [expr {$core_bottom + $port_rows}] R0
-set keepout_left [expr {$checkpoint_x - $checkpoint_keepout}]
+set checkpoint_top [expr {[[$checkpoint getBBox] yMax] / double($dbu)}]
 
-# Place a mirrored pair of tagged tables at the north edge, pin edges facing the channel between them
-set table_width [macro_width [lindex $tagged 0]]
-set tagged_y [expr {$core_top - [macro_height [lindex $tagged 0]]}]
-set pair_width [expr {2 * $table_width + $tagged_channel}]
-proc put_pair {west east x} {
-    put_macro $west $x $::tagged_y MY
-    put_macro $east [expr {$x + $::table_width + $::tagged_channel}] $::tagged_y R0
+# Base table in the north-east corner, pins facing west
+set base_x [expr {$core_right - [macro_width $base]}]
+set base_y [expr {$core_top - [macro_height $base]}]
+set pin_distance [expr {hypot($base_x - $checkpoint_x, max(0.0, $base_y - $checkpoint_top))}]
+if {$pin_distance < $checkpoint_clearance} {
+    error "macros: base table pins [format %.1f $pin_distance] um from the checkpoint pins"
 }
+put_macro $base $base_x $base_y R0
 
-# Pack all pairs but the last from the west edge
-# Backs abut, because no pins or cells need the room between them.
+# Tagged tables along the north edge in mirrored pairs, pin edges facing the channel between them
+# The first pairs pack from the west edge. The last pair ends at the checkpoint's keep-out, and the
+# fast table takes the column between, next to the middle of the south edge where its outputs leave.
+set back_gap [expr {2 * $macro_halo}]
+set fast_gap 6.0
 set pair_count [expr {[llength $tagged] / 2}]
-set x $core_left
+set pair_width [expr {2 * [macro_width [lindex $tagged 0]] + $tagged_channel}]
+set tagged_y [expr {$core_top - [macro_height [lindex $tagged 0]]}]
+set pair_x {}
 for {set pair 0} {$pair < $pair_count - 1} {incr pair} {
-    put_pair [lindex $tagged [expr {2 * $pair}]] [lindex $tagged [expr {2 * $pair + 1}]] $x
-    set x [expr {$x + $pair_width}]
+    lappend pair_x [expr {$core_left + $pair * ($pair_width + $back_gap)}]
+}
+set east_limit [expr {min($checkpoint_x - $checkpoint_keepout, $base_x)}]
+if {$lone ne ""} {
+    set lone_right [expr {min($checkpoint_x - $checkpoint_clearance, $checkpoint_x - $checkpoint_keepout - $macro_halo)}]
+    set lone_x [expr {$lone_right - [macro_width $lone]}]
+    set east_limit $lone_x
+}
+set last_pair_x [expr {$east_limit - $back_gap - $pair_width}]
+set fast_low [expr {[lindex $pair_x end] + $pair_width + $back_gap}]
+set fast_high [expr {$last_pair_x - $fast_gap - [macro_width $fast]}]
+if {$fast_high < $fast_low} {
+    error "macros: the core is [format %.1f [expr {$fast_low - $fast_high}]] um too narrow for the fast table's column"
+}
+lappend pair_x $last_pair_x
+for {set pair 0} {$pair < $pair_count} {incr pair} {
+    set x [lindex $pair_x $pair]
+    put_macro [lindex $tagged [expr {2 * $pair}]] $x $tagged_y MY
+    put_macro [lindex $tagged [expr {2 * $pair + 1}]] [expr {$x + [macro_width [lindex $tagged 0]] + $tagged_channel}] $tagged_y R0
 }
 
-# Stand the fast and base tables in one column, pins facing east across a channel to the last pair
-# The fast table is at the south edge next to the middle, where its answer leaves, and the base table
-# at the north edge beside the east pair.
-put_macro $fast $x [expr {$core_bottom + $port_rows}] MY
-put_macro $base $x [expr {$core_top - [macro_height $base]}] MY
-set x [expr {$x + $table_width + $table_channel}]
-put_pair [lindex $tagged [expr {2 * $pair_count - 2}]] [lindex $tagged [expr {2 * $pair_count - 1}]] $x
-set x [expr {$x + $pair_width}]
+if {$lone ne ""} {
+    put_macro $lone $lone_x $tagged_y MY
+}
 
-# Stand an odd last table alone, pins facing west across a channel of its own
-if {[llength $tagged] % 2} {
-    set x [expr {$x + $table_channel}]
-    put_macro [lindex $tagged end] $x $tagged_y R0
-    set x [expr {$x + $table_width}]
-}
-if {$x + $macro_halo > $keepout_left} {
-    error "macros: the core is [format %.1f [expr {$x + $macro_halo - $keepout_left}]] um too narrow for the tables"
-}
+# Fast table at the west side of its column, pins facing east across the rest of it
+put_macro $fast $fast_low [expr {$core_bottom + $port_rows}] MY
 
 # Keep cells out of the halos and from in front of the checkpoint pins
 foreach inst $placed {

@@ -18,9 +18,10 @@ sized the core at 253.26 um by 126.63 um (52.0%)::
   floorplan: cells 3882.7 um2, macros 12791.9 um2, core 253.260 x 126.630 um, utilization 52.0%
   pins: pitch 0.672 um, clk at x = 128.790 um of 257.580
 
-The seventh table does not pair, so it stands alone east of the third pair
-with its own channel, and the fast and base tables share the column between
-the second and third pairs. Every floorplan and scan target of
+The seventh table does not pair. In this run it stood alone east of the
+third pair with its own channel, and the fast and base tables shared the
+column between the second and third pairs. That arrangement was replaced in
+the next run (``route-n7``), whose floorplan is the one now in the flow. Every floorplan and scan target of
 ``make check-floorplan`` passed on the placed database, including the pin
 order, the keep-outs and 8 chains of 542 flops.
 

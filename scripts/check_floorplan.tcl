@@ -81,7 +81,7 @@ proc pin_edge {inst} {
     return [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
 }
 
-# Tagged pairs face each other across their channel at the north edge, and an odd last table faces west
+# Tagged pairs face each other across their channel at the north edge, and an odd last table faces east
 set pairs_ok 1
 set detail ""
 proc at_north {inst} {
@@ -98,17 +98,17 @@ foreach {west east} [lrange $tagged 0 [expr {$paired - 1}]] {
 }
 if {[llength $tagged] % 2} {
     set single [lindex $tagged end]
-    if {[$single getOrient] ne "R0" || ![at_north $single]} {
+    if {[$single getOrient] ne "MY" || ![at_north $single]} {
         set pairs_ok 0
     }
     append detail "single [$single getOrient]"
 }
 verdict tagged_tables $pairs_ok "at the north edge, pairs $detail"
 
-# Fast and base tables share a column, pins facing east
-set column_ok [expr {[$fast getOrient] eq "MY" && [$base getOrient] eq "MY" && [pin_edge $fast] == [pin_edge $base] \
-    && [at_north $base] && [um [expr {[[$fast getBBox] yMin] - [$core yMin]}]] < 10.0}]
-verdict table_column $column_ok "fast [$fast getOrient] at the south edge, base [$base getOrient] at the north edge"
+# Fast table at the south edge with its pins east, base table in the north-east corner with its pins west
+set column_ok [expr {[$fast getOrient] eq "MY" && [$base getOrient] eq "R0" && [at_north $base] \
+    && [um [expr {[$core xMax] - [[$base getBBox] xMax]}]] < 1.0 && [um [expr {[[$fast getBBox] yMin] - [$core yMin]}]] < 10.0}]
+verdict table_column $column_ok "fast [$fast getOrient] at the south edge, base [$base getOrient] in the north-east corner"
 verdict checkpoint_orientation [expr {[$checkpoint getOrient] eq "R0"}] "checkpoint [$checkpoint getOrient], R0 faces its pins west"
 
 # Nothing placed in a halo or in front of the checkpoint pins
