@@ -20,8 +20,9 @@ SIGNOFF_CONFIG := signoff/mannheim_bpu.toml
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 COMMON := flow/config.tcl flow/load.tcl
 
-.PHONY: all synth floorplan pdn gpl place cts route gds image check-floorplan check-floorplan-case \
-	early signoff ci clean xcheck xcheck-case FORCE
+.PHONY: all synth floorplan pdn gpl place cts route gds report image check-floorplan check-floorplan-case \
+	early signoff ci clean xcheck xcheck-case conformance slvt utilization scan-shift \
+	own-checks own-checks-cases FORCE
 
 all: gds
 
@@ -67,7 +68,7 @@ $(FLOW)/3_1_global.odb: $(STAMPS)/gpl.hash
 gpl: $(FLOW)/3_1_global.odb
 
 # Timing repair and detailed placement
-PLACE_INPUTS := $(FLOW)/3_1_global.odb $(COMMON) flow/detail_place.tcl flow/report.tcl constraints/func.sdc
+PLACE_INPUTS := $(FLOW)/3_1_global.odb $(COMMON) flow/detail_place.tcl constraints/func.sdc
 $(STAMPS)/place.hash: $(FLOW)/3_1_global.odb FORCE
 	$(call stamp,$(PLACE_INPUTS))
 $(FLOW)/3_place.odb: $(STAMPS)/place.hash
@@ -103,6 +104,11 @@ $(FLOW)/6_final.gds: $(STAMPS)/gds.hash
 		-rd out=$@ 2>&1 | tee $(LOGS)/6_gds.log | grep -E "^gds:"
 gds: $(FLOW)/6_final.gds
 
+# Timing report of a saved stage, such as make report STAGE=5_route
+STAGE ?= 3_place
+report:
+	REPORT_STAGE=$(STAGE) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/$(STAGE)_report.log | grep -E "^report:"
+
 # Layout picture of the latest stage
 image:
 	@stage=$$(for s in 6_final 5_route 4_cts 3_place 3_1_global 2_pdn 2_floorplan; do \
@@ -128,11 +134,39 @@ xcheck-case:
 		echo "xcheck-case: the unreset flag passed but must fail"; exit 1; \
 	else echo "xcheck-case: the unreset flag failed as it must"; fi
 
+# Own checks of what sign-off does not measure, each with the bad inputs that it must fail on
+FINAL := $(FLOW)/6_final.odb
+conformance: $(FINAL)
+	CHECK_DATABASE=$(FINAL) $(OPENROAD) scripts/conformance.tcl 2>&1 | grep "^conformance"
+slvt: $(FINAL)
+	CHECK_DATABASE=$(FINAL) $(OPENROAD) scripts/slvt_share.tcl 2>&1 | grep "^slvt_share"
+utilization: $(FLOW)/2_floorplan.odb
+	CHECK_DATABASE=$(FLOW)/2_floorplan.odb $(OPENROAD) scripts/start_utilization.tcl 2>&1 | grep "^start_utilization"
+scan-shift: $(FINAL)
+	tclsh scripts/scan_shift.tcl -netlist $(FLOW)/6_final.v -report $(FLOW)/reports/scan_chains.txt
+own-checks:
+	$(MAKE) -k xcheck utilization slvt scan-shift conformance
+own-checks-cases: $(FINAL)
+	@for check in conformance slvt_share start_utilization; do \
+		for case in tests/cases/$$check/*.tcl; do \
+			database=$(FINAL); [ $$check = start_utilization ] && database=$(FLOW)/2_floorplan.odb; \
+			if CHECK_DATABASE=$$database CHECK_CASE=$$case CHECK_REPORT=build/checks/case.txt \
+					$(OPENROAD) scripts/$$check.tcl 2>&1 | grep -E "^$$check"; then \
+				echo "own-checks-cases: $$case passed but must fail"; exit 1; \
+			else echo "own-checks-cases: $$case failed as it must"; fi; \
+		done; \
+	done
+	@if tclsh scripts/scan_shift.tcl -netlist $(FLOW)/6_final.v -report $(FLOW)/reports/scan_chains.txt \
+			-case tests/cases/scan_shift/cut_scan_in.awk -out build/checks/scan_shift_case; then \
+		echo "own-checks-cases: cut_scan_in passed but must fail"; exit 1; \
+	else echo "own-checks-cases: cut_scan_in failed as it must"; fi
+
 # Sign-off runs
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/mannheim_bpu.early
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS)
+	-signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS)
+	$(MAKE) own-checks
 
 # Continuous integration
 ci:

@@ -1,0 +1,58 @@
+# SLVT share of the standard cells
+
+proc fail {message} {
+    puts "slvt_share: $message"
+    puts "slvt_share: FAIL"
+    exit 1
+}
+
+# Read the database
+set database [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : ""}]
+if {$database eq "" || ![file exists $database]} {
+    fail "no database '$database' (set CHECK_DATABASE)"
+}
+puts "slvt_share: reading $database"
+read_db $database
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    fail "$database holds no block"
+}
+set tech [ord::get_db_tech]
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    if {![file exists $::env(CHECK_CASE)]} {
+        fail "no case file $::env(CHECK_CASE)"
+    }
+    puts "slvt_share: applying $::env(CHECK_CASE)"
+    source $::env(CHECK_CASE)
+}
+
+# Count the standard cells by threshold flavour
+# Macros, well taps, end caps and fill are left out, since they carry no logic and no flavour choice.
+set flavours [dict create L 0 SL 0 R 0]
+set left_out 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        incr left_out
+        continue
+    }
+    if {![regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavour]} {
+        fail "cannot tell the flavour of [$inst getName] ([$master getName])"
+    }
+    dict incr flavours $flavour
+}
+set counted [tcl::mathop::+ {*}[dict values $flavours]]
+if {$counted == 0} {
+    fail "$database holds no standard cell"
+}
+puts "slvt_share: [dict get $flavours L] LVT, [dict get $flavours SL] SLVT, [dict get $flavours R] RVT of $counted standard cells, $left_out macros, taps and fill left out"
+
+# Judge against the specification's 25%
+set share [expr {100.0 * [dict get $flavours SL] / $counted}]
+set figures [format "SLVT %.2f%% of %d standard cells (%d), limit 25%%" $share $counted [dict get $flavours SL]]
+if {$share <= 25.0} {
+    puts "slvt_share: PASS $figures"
+    exit 0
+}
+puts "slvt_share: FAIL $figures"
+exit 1
