@@ -35,8 +35,13 @@ Ordinary operation
      - high
      - A tag is free once no update or redirect can name its block:
        squashed, update accepted, or retired without an update.
-     - bench run ``test=workload``: five blocks in six retire without an
-       update, ``FIGURE lookup_rate`` held to 0.75 by a goal
+     - bench run ``test=workload``: one block in six is updated and the
+       rest retire without an update or are squashed, with their tags
+       reused. ``FIGURE lookup_rate`` is held to 0.75 by a goal. Because
+       the workload's flushes and overrides squash blocks, fewer than five
+       in six retire without an update (1,823 against 1,127 updated in one
+       run), so the retirement share of the finding is not reproduced
+       exactly.
    * - O3
      - With the write three cycles after the read, the four cycles after an
        update hold only two lookups.
@@ -136,8 +141,9 @@ Budgets
      - Stacks to such rails step in y on M5 to the nearest free M6 track.
        A flow check confirms a stack at every strap crossing and none on a
        reserved track.
-     - grid check and the conformance count of shapes in reserved tracks on
-       the routed database
+     - run ``route-n7``: the sign-off grid check passed with every rail
+       connected, and the conformance report counted 0 shapes in reserved
+       tracks
    * - B2
      - The last flop of each chain drives ``scan_out`` in functional mode,
        and with no output delay the eight ports are unconstrained.
@@ -151,7 +157,8 @@ Budgets
      - medium
      - A keep-out of about 15 um in front of the pin edge and an early
        routed trial of that corner.
-     - router violations near the checkpoint table in the first routed run
+     - run ``route-n7``: detailed routing ended with no violation, so none
+       near the checkpoint table, and the sign-off routing check passed
    * - B4
      - ``clk`` was said to be at the middle of the south edge while 165 pins
        lay west of it, and the per-table result was given as 55 bits where

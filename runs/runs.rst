@@ -39,3 +39,13 @@ Area is the core area. A dash means the stage was not reached.
      - \-
      - 32,070
      - :doc:`place-n7`
+   * - route-n7
+     - 7
+     - GDS, sign-off
+     - -3.0
+     - -6.8
+     - -1.8
+     - 0
+     - 256 (grid vias)
+     - 32,070
+     - :doc:`route-n7`
