@@ -32,7 +32,9 @@ Sign-off
 --------
 
 The whole run took about 9 minutes on 8 cores and ended in
-``SIGNOFF FAIL``. It passed lock, design, bench, coverage (100% of lines and
+``SIGNOFF FAIL``. A second whole run with ``--record``, after the unread
+inputs were listed, passed structure too (24 checks passed) and wrote
+``runs/signoff.csv``; its misses were the same. It passed lock, design, bench, coverage (100% of lines and
 branches), mutants (30 of 30 and 20 of 20), gatesim, size, equiv, rtl,
 crossings, placement, macros, grid, routing (no marker, open or short),
 power, ir, lvs, corners, parasitics, sdc, constrained, exceptions and goals.
