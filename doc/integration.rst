@@ -9,7 +9,8 @@ the internal rules in the specification.
 Views
 -----
 
-Every view is rebuilt from the repository by ``make``. None is committed.
+The views below are rebuilt from the repository by ``make``. None is
+committed.
 
 =============== ====================================== =====================
 View            File                                   Target
@@ -17,16 +18,17 @@ View            File                                   Target
 Netlist         ``build/flow/6_final.v``               ``make gds``
 Layout          ``build/flow/6_final.gds``             ``make gds``
 Database        ``build/flow/6_final.odb``             ``make gds``
-Abstract        ``build/views/mannheim_bpu.lef``       ``make views``
-Timing          ``build/views/mannheim_bpu_*.lib``     ``make views``
-Parasitics      ``build/views/mannheim_bpu.spef``      ``make views``
 Constraints     ``constraints/func.sdc``,              committed
                 ``constraints/shift.sdc``
 Pin order       ``flow/pin_order.cfg``                 committed
 =============== ====================================== =====================
 
-The timing views rest on the SRAM macros' typical-only Liberty, derated by
-10%, so every macro-related figure in them is an estimate.
+The abstract (LEF), the timing views (Liberty) and the parasitics (SPEF)
+have no make target yet. Until they do, sign-off extracts the parasitics
+itself in ``build/signoff/mannheim_bpu/``.
+
+The SRAM macros' Liberty is typical only and is derated by 10%, so every
+macro-related timing figure is an estimate.
 
 Placement and pins
 ------------------
