@@ -81,8 +81,11 @@ proc add_via {swire name x y} {
     odb::dbSBox_create $swire [$::tech findVia $name] $x $y STRIPE
 }
 
-# Pick the M8 level of a stack: inside a strap of its own net, or a free track clear of the other net's straps
-proc stack_top {y own other low high} {
+# Pick the M8 level of a stack: inside a strap of its own net, or a track clear of every strap and pad
+# The pad keeps 57 nm between its V8 cut and the cuts that pdngen lays along a strap's edge or that
+# another stack in the column has, and no pad merges into a strap, where it would leave M8 edges under 40 nm.
+set pads {}
+proc stack_top {x y own other low high} {
     foreach strap $own {
         lassign $strap xmin ymin xmax ymax
         if {$y - 20 >= $ymin && $y + 20 <= $ymax} {
@@ -94,14 +97,23 @@ proc stack_top {y own other low high} {
     for {set step 0} {$step < 40} {incr step} {
         foreach candidate [list [expr {$start + $step * $pitch}] [expr {$start - $step * $pitch}]] {
             set clear [expr {$candidate - 20 >= $low && $candidate + 20 <= $high}]
-            foreach strap $other {
+            foreach strap [concat $own $other] {
                 lassign $strap xmin ymin xmax ymax
-                if {$candidate + 20 + 40 > $ymin && $candidate - 20 - 40 < $ymax} {
+                if {$candidate + 20 + 57 > $ymin && $candidate - 20 - 57 < $ymax} {
                     set clear 0
                     break
                 }
             }
+            if {$clear && [dict exists $::pads $x]} {
+                foreach used [dict get $::pads $x] {
+                    if {abs($candidate - $used) < 40 + 57} {
+                        set clear 0
+                        break
+                    }
+                }
+            }
             if {$clear} {
+                dict lappend ::pads $x $candidate
                 return [list $candidate 1]
             }
         }
@@ -130,7 +142,7 @@ proc add_stack {swire base x y own other strap} {
     set x7 [nearest_track M7 $x5]
     add_rect $swire M6 [expr {min($x5, $x7) - 27}] [expr {max($x5, $x7) + 27}] $y6 16 69 1
     add_via $swire VIA67 $x7 $y6
-    lassign [stack_top $y6 $own $other [lindex $strap 1] [lindex $strap 3]] y8 pad
+    lassign [stack_top $x7 $y6 $own $other [lindex $strap 1] [lindex $strap 3]] y8 pad
     add_rect $swire M7 [expr {min($y6, $y8) - 27}] [expr {max($y6, $y8) + 27}] $x7 16 69 0
     add_via $swire VIA78 $x7 $y8
     if {$pad} {
