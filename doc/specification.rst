@@ -521,7 +521,11 @@ Clocking and timing budget
 
 The clock enters at the middle of the south edge. The tree is built from a
 ``BUFx12f`` root with ``BUFx4`` to ``BUFx12f`` buffers, and the ICG cells
-are balanced with the flops that they drive.
+are balanced with the flops that they drive. Leaf clusters hold at most 16
+sinks within 40 um, and any clock wire longer than 30 um is split by a
+buffer after legalization, which keeps the clock-pin slew under the 60 ps
+limit at TT. The update engine's training registers need this, because they
+are spread along the tables that they write.
 
 The period is 1,176 ps at the slow corner (SS, 0.63 V, 100 C), with 35 ps of
 setup uncertainty and 5% derate on cells and nets. The macros' timing views

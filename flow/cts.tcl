@@ -23,10 +23,17 @@ estimate_parasitics -placement
 
 # Build the tree
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets
 
 # Legalize the tree, letting buffers dropped over the checkpoint and its keep-out travel further
 detailed_placement -max_displacement {100 60}
+check_placement -verbose
+
+# Split long leaf wires
+# The update engine's training registers are spread along the tables, and leaf buffers pushed aside by
+# legalization drove them over 55 um of wire, at 72 to 75 ps of clock slew at TT against 60 ps.
+repair_clock_nets -max_wire_length 30
+detailed_placement
 check_placement -verbose
 
 # Count the sinks on each clock net level
