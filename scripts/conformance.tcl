@@ -159,14 +159,20 @@ proc reserved_hits {layer_name xmin ymin xmax ymax} {
 }
 
 # Record one offending shape
+set listed 1000
 set reserved_count 0
 set reserved_lines {}
+set reserved_examined 0
 proc reserved_shape {net kind layer_name xmin ymin xmax ymax} {
+    if {![dict exists $::reserved $layer_name]} {
+        return
+    }
+    incr ::reserved_examined
     if {[reserved_hits $layer_name $xmin $ymin $xmax $ymax] == 0} {
         return
     }
     incr ::reserved_count
-    if {[llength $::reserved_lines] < 50} {
+    if {[llength $::reserved_lines] < $::listed} {
         lappend ::reserved_lines [format "%-8s %-4s %s (%s %s) (%s %s)" $kind $layer_name [$net getName] \
             [um $xmin] [um $ymin] [um $xmax] [um $ymax]]
     }
@@ -181,40 +187,117 @@ proc reserved_via {net kind via x y} {
     }
 }
 
-# Walk the routed shapes of a net, calling a command with each shape and its layer
-proc each_wire_shape {net command} {
+# Return the routed shapes of a net as {wire LAYER XMIN YMIN XMAX YMAX LENGTH}, {patch LAYER ...} and {via VIA X Y}
+# The path iterator of the database skips the router's patch rectangles and the decoder cannot return
+# their corners, so the corners are read from the raw wire encoding, where each patch is a RECT opcode
+# (14) followed by three operands.
+proc wire_shapes {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        return
+        return {}
     }
-    set iterator [odb::dbWirePathItr]
-    $iterator begin $wire
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $path_shape]} {
-            {*}$command $net [$path_shape cget -shape] [[$path_shape cget -layer] getName]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set shapes {}
+    set layer ""
+    set rule ""
+    set previous ""
+    set patches ""
+    set patch_index 0
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+            set rule ""
+            set previous ""
+            if {$opcode == $odb::dbWireDecoder_JUNCTION} {
+                set point [$wire getCoord [$decoder getJunctionValue]]
+                set previous [list [$point x] [$point y] ""]
+            }
+        } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+            set rule [$decoder getRule]
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            if {$opcode == $odb::dbWireDecoder_POINT} {
+                lassign [$decoder getPoint] x y
+                set extension ""
+            } else {
+                lassign [$decoder getPoint_ext] x y extension
+            }
+            set width [$layer getWidth]
+            if {$rule ne "" && [$rule getLayer] eq $layer} {
+                set width [$rule getWidth]
+            }
+            set half [expr {$width / 2}]
+            if {$previous ne ""} {
+                lassign $previous x0 y0 extension0
+                if {$extension0 eq ""} {
+                    set extension0 $half
+                }
+                set extension1 [expr {$extension eq "" ? $half : $extension}]
+                if {$x0 > $x || $y0 > $y} {
+                    lassign [list $x $y $extension1 $x0 $y0 $extension0] x0 y0 extension0 x1 y1 extension1
+                } else {
+                    lassign [list $x $y] x1 y1
+                }
+                if {$y0 == $y1} {
+                    set box [list [expr {$x0 - $extension0}] [expr {$y0 - $half}] [expr {$x1 + $extension1}] [expr {$y1 + $half}]]
+                } else {
+                    set box [list [expr {$x0 - $half}] [expr {$y0 - $extension0}] [expr {$x1 + $half}] [expr {$y1 + $extension1}]]
+                }
+                lappend shapes [list wire [$layer getName] {*}$box [expr {$x1 - $x0 + $y1 - $y0}]]
+            }
+            set previous [list $x $y $extension]
+        } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+            set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            lassign $previous x y
+            lappend shapes [list via $via $x $y]
+            set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+            set previous [list $x $y ""]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            if {$patches eq ""} {
+                set patches {}
+                for {set index 0} {$index < [$wire length]} {incr index} {
+                    if {([$wire getOpcode $index] & 0x1f) == 14} {
+                        lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+                    }
+                }
+            }
+            if {$patch_index >= [llength $patches]} {
+                fail "cannot read the patch rectangles of [$net getName]"
+            }
+            lassign [lindex $patches $patch_index] dx0 dy0 dx1 dy1
+            incr patch_index
+            lassign $previous x y
+            lappend shapes [list patch [$layer getName] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                [expr {max($dx1 - $dx0, $dy1 - $dy0)}]]
         }
     }
+    if {$patches ne "" && $patch_index != [llength $patches]} {
+        fail "[$net getName] has [llength $patches] patch rectangles in its encoding, the decoder found $patch_index"
+    }
+    return $shapes
 }
 
-proc reserved_wire_shape {net shape layer_name} {
-    if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-            set via [$shape getVia]
+# Test every routed shape of a net against the reserved tracks
+proc reserved_net {net} {
+    foreach shape [wire_shapes $net] {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape kind via x y
+            reserved_via $net via $via $x $y
+        } else {
+            lassign $shape kind layer_name xmin ymin xmax ymax
+            reserved_shape $net $kind $layer_name $xmin $ymin $xmax $ymax
         }
-        lassign [$shape getViaXY] x y
-        reserved_via $net via $via $x $y
-    } else {
-        reserved_shape $net wire $layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
     }
 }
 
 # Count wires, special wires, vias and pins on reserved tracks
 if {$routed} {
     foreach net [$block getNets] {
-        each_wire_shape $net reserved_wire_shape
+        reserved_net $net
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 if {[$box isVia]} {
@@ -240,7 +323,7 @@ if {$routed} {
             }
         }
     }
-    puts "conformance: reserved tracks hold $reserved_count shapes"
+    puts "conformance: reserved tracks hold $reserved_count of $reserved_examined shapes on [join $reserved_layers {, }]"
 } else {
     puts "conformance: reserved tracks not applicable before routing"
 }
@@ -301,19 +384,21 @@ set trunk_count 0
 set trunk_lines {}
 set unrouted_trunk 0
 set trunk_length [dict create]
-proc trunk_wire_shape {net shape layer_name} {
-    if {[$shape isVia]} {
-        return
-    }
-    set length [$shape getLength]
-    dict incr ::trunk_length $layer_name $length
-    if {$layer_name in $::clock_layers || $length <= $::landing} {
-        return
-    }
-    incr ::trunk_count
-    if {[llength $::trunk_lines] < 50} {
-        lappend ::trunk_lines [format "%-4s %8s um %s (%s %s) (%s %s)" $layer_name [um $length] [$net getName] \
-            [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+proc trunk_net {net} {
+    foreach shape [wire_shapes $net] {
+        lassign $shape kind layer_name xmin ymin xmax ymax length
+        if {$kind eq "via"} {
+            continue
+        }
+        dict incr ::trunk_length $layer_name $length
+        if {$layer_name in $::clock_layers || $length <= $::landing} {
+            continue
+        }
+        incr ::trunk_count
+        if {[llength $::trunk_lines] < $::listed} {
+            lappend ::trunk_lines [format "%-4s %8s um %s %s (%s %s) (%s %s)" $layer_name [um $length] $kind [$net getName] \
+                [um $xmin] [um $ymin] [um $xmax] [um $ymax]]
+        }
     }
 }
 if {$routed} {
@@ -323,7 +408,7 @@ if {$routed} {
             lappend trunk_lines "unrouted trunk net [$net getName]"
             continue
         }
-        each_wire_shape $net trunk_wire_shape
+        trunk_net $net
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 if {![$box isVia] && [[$box getTechLayer] getName] ni $clock_layers
@@ -410,7 +495,7 @@ dict for {y cells} $rows {
         }
         if {[llength $sides]} {
             incr padding_count
-            if {[llength $padding_lines] < 50} {
+            if {[llength $padding_lines] < $listed} {
                 lappend padding_lines [format "%s (%s) at (%s %s) touches %s" [$inst getName] \
                     [[$inst getMaster] getName] [um $xmin] [um $y] [join $sides {, }]]
             }
@@ -442,11 +527,12 @@ dict for {name pattern} $reserved {
 }
 puts $handle "clock network: [llength $trunk_nets] trunk nets, $leaf_nets leaf nets, landing limit [um $landing] um"
 puts $handle "padded cells: $padded, site [um $site_width] um"
-foreach {title lines} [list "Shapes on reserved tracks" $reserved_lines "Trunk segments off the clock layers" $trunk_lines \
-        "Cells without padding" $padding_lines] {
+foreach {title lines total} [list "Shapes on reserved tracks" $reserved_lines $reserved_count \
+        "Trunk segments off the clock layers" $trunk_lines [expr {$trunk_count + $unrouted_trunk}] \
+        "Cells without padding" $padding_lines $padding_count] {
     if {[llength $lines]} {
         puts $handle ""
-        puts $handle "$title (first [llength $lines])"
+        puts $handle "$title ([llength $lines] of $total listed)"
         foreach line $lines {
             puts $handle "  $line"
         }

@@ -29,11 +29,19 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 # Count the standard cells by threshold flavour
 # Macros, well taps, end caps and fill are left out, since they carry no logic and no flavour choice.
 set flavours [dict create L 0 SL 0 R 0]
-set left_out 0
+set left_out [dict create macros 0 taps 0 fill 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-        incr left_out
+    if {[$master isBlock]} {
+        dict incr left_out macros
+        continue
+    }
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        dict incr left_out taps
+        continue
+    }
+    if {[$master getType] eq "CORE_SPACER"} {
+        dict incr left_out fill
         continue
     }
     if {![regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavour]} {
@@ -45,7 +53,8 @@ set counted [tcl::mathop::+ {*}[dict values $flavours]]
 if {$counted == 0} {
     fail "$database holds no standard cell"
 }
-puts "slvt_share: [dict get $flavours L] LVT, [dict get $flavours SL] SLVT, [dict get $flavours R] RVT of $counted standard cells, $left_out macros, taps and fill left out"
+puts "slvt_share: [dict get $flavours L] LVT, [dict get $flavours SL] SLVT, [dict get $flavours R] RVT of $counted standard cells"
+puts "slvt_share: left out [dict get $left_out macros] macros, [dict get $left_out taps] taps and end caps, [dict get $left_out fill] fill cells"
 
 # Judge against the specification's 25%
 set share [expr {100.0 * [dict get $flavours SL] / $counted}]

@@ -1,4 +1,5 @@
 # Clock trunk routed on M3
+# expect: trunk_off_layers trunk_off_layers ([0-9]+)
 # Adds a 3-um M3 segment to the net from the clk port to the root buffer, as a router free to
 # leave M6 and M7 would. The conformance check must count one trunk segment off the clock layers.
 

@@ -1,4 +1,5 @@
 # Padding lost in an ECO placement
+# expect: padding_lost padding_lost ([0-9]+)
 # Slides one scan flop west until it abuts the padded cell before it in its row, as an ECO
 # legalization without padding would. The conformance check must then count two cells without padding.
 

@@ -1,4 +1,5 @@
 # Signal wire on a reserved track
+# expect: reserved_tracks reserved_tracks ([0-9]+)
 # Lays a 2-um M6 wire of one signal net along a reserved M6 track, taken from the flow's own
 # reservation, as a router that ignored the blockage would. The conformance check must count it.
 

@@ -1,4 +1,5 @@
 # Timing repair that leans on SLVT
+# expect: share SLVT ([0-9.]+)%
 # Swaps LVT cells for their SLVT twins until 30% of the standard cells are SLVT, as an
 # unrestrained repair could. The share then exceeds 25% and the check must fail.
 

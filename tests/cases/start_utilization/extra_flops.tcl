@@ -1,4 +1,5 @@
 # Core sized before the netlist grew
+# expect: utilization utilization ([0-9.]+)%
 # Adds 1,000 scan flops that the core was not sized for, as a netlist grown after the floorplan
 # would. The starting utilization then rises by more than a point and the check must fail.
 
