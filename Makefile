@@ -20,11 +20,11 @@ SIGNOFF_CONFIG := signoff/mannheim_bpu.toml
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 COMMON := flow/config.tcl flow/load.tcl
 
-.PHONY: all synth floorplan pdn gpl place cts route gds report image check-floorplan check-floorplan-case \
+.PHONY: all synth floorplan pdn gpl place cts route gds views report image check-floorplan check-floorplan-case \
 	early signoff ci clean xcheck xcheck-case conformance slvt utilization scan-shift \
 	own-checks own-checks-cases FORCE
 
-all: gds
+all: gds views
 
 # Rewrite a stage's stamp only when the hash of its inputs changes
 define stamp
@@ -92,17 +92,43 @@ $(STAMPS)/route.hash: $(FLOW)/4_cts.odb FORCE
 $(FLOW)/5_route.odb: $(STAMPS)/route.hash
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log | grep -E "^(route|flow):"
 	REPORT_STAGE=5_route $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/5_route_report.log | grep -E "^report:"
-route: $(FLOW)/5_route.odb
+route: $(FLOW)/5_route_repair.odb
+
+# Hold and setup repair on the routed design
+REPAIR_INPUTS := $(FLOW)/5_route.odb $(COMMON) flow/tracks.tcl flow/route_repair.tcl constraints/func.sdc
+$(STAMPS)/repair.hash: $(FLOW)/5_route.odb FORCE
+	$(call stamp,$(REPAIR_INPUTS))
+$(FLOW)/5_route_repair.odb: $(STAMPS)/repair.hash
+	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_route_repair.log | grep -E "^(route|flow):"
+	REPORT_STAGE=5_route_repair $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/5_route_repair_report.log | grep -E "^report:"
 
 # Fill, netlist and GDS
-GDS_INPUTS := $(FLOW)/5_route.odb $(COMMON) flow/finish.tcl flow/gds.py
-$(STAMPS)/gds.hash: $(FLOW)/5_route.odb FORCE
+GDS_INPUTS := $(FLOW)/5_route_repair.odb $(COMMON) flow/finish.tcl flow/gds.py
+$(STAMPS)/gds.hash: $(FLOW)/5_route_repair.odb FORCE
 	$(call stamp,$(GDS_INPUTS))
 $(FLOW)/6_final.gds: $(STAMPS)/gds.hash
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log | grep -E "^(finish|flow):"
 	klayout -zz -r flow/gds.py -rd design=mannheim_bpu -rd def=$(FLOW)/6_final.def \
 		-rd out=$@ 2>&1 | tee $(LOGS)/6_gds.log | grep -E "^gds:"
 gds: $(FLOW)/6_final.gds
+
+# Hand-off views of the final database
+VIEWS := $(FLOW)/views
+VIEW_CORNERS := SS TT FF
+VIEWS_INPUTS := $(FLOW)/6_final.odb $(COMMON) flow/tracks.tcl flow/views.tcl constraints/func.sdc
+$(STAMPS)/views.hash: $(FLOW)/6_final.gds FORCE
+	$(call stamp,$(VIEWS_INPUTS))
+$(VIEWS)/mannheim_bpu.lef $(VIEWS)/mannheim_bpu.spef &: $(STAMPS)/views.hash
+	VIEWS_DIR=$(VIEWS) VIEWS_DATABASE=$(FLOW)/6_final.odb $(OPENROAD) flow/views.tcl 2>&1 \
+		| tee $(LOGS)/6_views.log | grep -E "^views:"
+$(VIEWS)/mannheim_bpu_%.lib: $(STAMPS)/views.hash $(VIEWS)/mannheim_bpu.spef
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) VIEWS_DATABASE=$(FLOW)/6_final.odb $(OPENROAD) flow/views.tcl 2>&1 \
+		| tee $(LOGS)/6_views_$*.log | grep -E "^views:"
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+views: $(VIEWS)/mannheim_bpu.lef $(VIEWS)/mannheim_bpu.spef $(VIEW_CORNERS:%=$(VIEWS)/mannheim_bpu_%.lib) \
+	$(VIEWS)/func.sdc $(VIEWS)/shift.sdc
 
 # Timing report of a saved stage, such as make report STAGE=5_route
 STAGE ?= 3_place
@@ -111,7 +137,7 @@ report:
 
 # Layout picture of the latest stage
 image:
-	@stage=$$(for s in 6_final 5_route 4_cts 3_place 3_1_global 2_pdn 2_floorplan; do \
+	@stage=$$(for s in 6_final 5_route_repair 5_route 4_cts 3_place 3_1_global 2_pdn 2_floorplan; do \
 		if [ -f $(FLOW)/$$s.odb ]; then echo $$s; break; fi; done); \
 	IMAGE_STAGE=$$stage $(OPENROAD) flow/image.tcl 2>&1 | grep "^image:"
 
@@ -147,19 +173,7 @@ scan-shift: $(FINAL)
 own-checks:
 	$(MAKE) -k xcheck utilization slvt scan-shift conformance
 own-checks-cases: $(FINAL)
-	@for check in conformance slvt_share start_utilization; do \
-		for case in tests/cases/$$check/*.tcl; do \
-			database=$(FINAL); [ $$check = start_utilization ] && database=$(FLOW)/2_floorplan.odb; \
-			if CHECK_DATABASE=$$database CHECK_CASE=$$case CHECK_REPORT=build/checks/case.txt \
-					$(OPENROAD) scripts/$$check.tcl 2>&1 | grep -E "^$$check"; then \
-				echo "own-checks-cases: $$case passed but must fail"; exit 1; \
-			else echo "own-checks-cases: $$case failed as it must"; fi; \
-		done; \
-	done
-	@if tclsh scripts/scan_shift.tcl -netlist $(FLOW)/6_final.v -report $(FLOW)/reports/scan_chains.txt \
-			-case tests/cases/scan_shift/cut_scan_in.awk -out build/checks/scan_shift_case; then \
-		echo "own-checks-cases: cut_scan_in passed but must fail"; exit 1; \
-	else echo "own-checks-cases: cut_scan_in failed as it must"; fi
+	scripts/check_cases.sh
 
 # Sign-off runs
 early: $(PLACED)

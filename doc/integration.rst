@@ -9,26 +9,43 @@ the internal rules in the specification.
 Views
 -----
 
-The views below are rebuilt from the repository by ``make``. None is
-committed.
+The views below, apart from the committed constraints and pin order, are
+rebuilt from the repository by ``make``.
 
-=============== ====================================== =====================
-View            File                                   Target
-=============== ====================================== =====================
-Netlist         ``build/flow/6_final.v``               ``make gds``
-Layout          ``build/flow/6_final.gds``             ``make gds``
-Database        ``build/flow/6_final.odb``             ``make gds``
-Constraints     ``constraints/func.sdc``,              committed
-                ``constraints/shift.sdc``
-Pin order       ``flow/pin_order.cfg``                 committed
-=============== ====================================== =====================
+=========== =============================================== ==================
+View        File                                            Target
+=========== =============================================== ==================
+Netlist     ``build/flow/6_final.v``                        ``make gds``
+Layout      ``build/flow/6_final.gds``                      ``make gds``
+Database    ``build/flow/6_final.odb``                      ``make gds``
+Abstract    ``build/flow/views/mannheim_bpu.lef``           ``make views``
+Timing (SS) ``build/flow/views/mannheim_bpu_SS.lib``        ``make views``
+Timing (TT) ``build/flow/views/mannheim_bpu_TT.lib``        ``make views``
+Timing (FF) ``build/flow/views/mannheim_bpu_FF.lib``        ``make views``
+Parasitics  ``build/flow/views/mannheim_bpu.spef``          ``make views``
+Constraints ``constraints/func.sdc``,                       committed, copied
+            ``constraints/shift.sdc``                       by ``make views``
+Pin order   ``flow/pin_order.cfg``                          committed
+=========== =============================================== ==================
 
-The abstract (LEF), the timing views (Liberty) and the parasitics (SPEF)
-have no make target yet. Until they do, sign-off extracts the parasitics
-itself in ``build/signoff/mannheim_bpu/``.
+The abstract has the signal pins on M5 and the ``VDD`` and ``VSS`` straps on
+M9 as pins. M1 to M9 are obstructed over the block, except the reserved
+tracks on M6 and M7, which are left open for your routing (see Routing over
+the block).
 
-The SRAM macros' Liberty is typical only and is derated by 10%, so every
-macro-related timing figure is an estimate.
+Each timing view models the block in functional mode at one corner, with its
+clock tree and the extracted parasitics. It is computed from a copy of the
+functional constraints without the fetch unit's driver and loads
+(``func_model_SS.sdc`` and so on, beside the views), so you apply your own
+to its pins. ``scan_en``, ``test_mode`` and the inputs that the block does
+not read have no arcs, and ``VDD`` and ``VSS`` appear as plain input pins.
+The on-chip variation derates of the constraints are not in the views. The
+parasitics are extracted once with the kit's rules and serve every corner.
+
+The SRAM macros' Liberty is typical only. The constraints derate it by 10%,
+but the timing views use it without the derate at every corner, so the
+timing of every path through a macro in them is an estimate. The Liberty
+files don't carry this note, so keep it with them.
 
 Placement and pins
 ------------------
@@ -69,15 +86,15 @@ The budgets below are counted from the mean arrival of ``clk`` at the
 block's registers, with the fetch unit's cell (``BUFx2_ASAP7_75t_L``) driving
 every input and 5 fF on every port.
 
-=================================== ================= ==================
-Ports                               Input delay (ps)  Output delay (ps)
-=================================== ================= ==================
-``req_*``                           590               470
-``upd_*``, ``redir_*``              420               470
-``fast_*``                          not applicable    530
-``tage_*``                          not applicable    470
-``rst_n``, ``scan_in``, ``scan_out`` 420               470
-=================================== ================= ==================
+===================================== ================= ==================
+Ports                                 Input delay (ps)  Output delay (ps)
+===================================== ================= ==================
+``req_*``                             590               470
+``upd_*``, ``redir_*``                420               470
+``fast_*``                            not applicable    530
+``tage_*``                            not applicable    470
+``rst_n``, ``scan_in``, ``scan_out``  420               470
+===================================== ================= ==================
 
 Power
 -----

@@ -13,9 +13,14 @@ if {[regexp {\[(WARNING|ERROR) [^\n]*} $messages line]} {
     error "report: constraints/func.sdc: $line"
 }
 set_parasitics
-if {$stage eq "5_route" || $stage eq "6_final"} {
+if {[string match 5_route* $stage] || $stage eq "6_final"} {
+    # Extract the routed wires once and give the parasitics to each corner
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $results_dir/$stage.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results_dir/$stage.spef
+    }
 } else {
     estimate_parasitics -placement
 }

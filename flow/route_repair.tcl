@@ -1,0 +1,79 @@
+# Mannheim-BPU repair after routing
+source flow/load.tcl
+source flow/tracks.tcl
+read_stage 5_route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics
+set block [ord::get_db_block]
+
+# Extract the routed wires and give them to both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/5_route.spef
+}
+report_stage_timing 5_3_before_repair
+
+# Note each cell's master and place, to find what the repair adds, resizes or moves
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew, setup and hold on incremental global routing
+# The margins cover the difference between this extraction and sign-off's.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+global_route -start_incremental
+set_max_fanout 24 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 8
+
+# Legalize only the new and resized cells, keeping the padding
+puts "route: padding [pad_cells] cell masters"
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# Unroute every signal net
+# An ECO that kept the untouched wires had the detailed router route every net again over them, and it
+# ended its first pass with over a million violations.
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        incr changed
+    }
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+puts "route: $changed cells added, resized or moved, $unrouted nets unrouted"
+global_route -end_incremental
+
+# Route again with the reserved tracks blocked
+set obstructions [block_reserved_tracks]
+detailed_route -output_drc $reports_dir/5_route_repair_drc.rpt -droute_end_iter 64 -verbose 1
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+save_stage 5_route_repair
