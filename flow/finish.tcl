@@ -1,6 +1,41 @@
 # Mannheim-BPU fill and views
 source flow/load.tcl
-read_stage 5_route
+read_stage 5_route_repair
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Close the short M7 gaps between grid stacks of one net
+# Two stacks on one M7 track can end 14 to 30 nm apart, under the deck's 40 nm (M7.S.2). The gap is
+# filled at the stacks' width, where no routed wire can pass.
+set m7 [$tech findLayer M7]
+set closed 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set columns {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m7} {
+                dict lappend columns [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    set swire [lindex [$net getSWires] 0]
+    dict for {span pieces} $columns {
+        lassign $span xmin xmax
+        set pieces [lsort -integer -index 0 $pieces]
+        set top [lindex $pieces 0 1]
+        foreach piece [lrange $pieces 1 end] {
+            lassign $piece low high
+            if {$low > $top && $low - $top < 40} {
+                odb::dbSBox_create $swire $m7 $xmin $top $xmax $low STRIPE
+                incr closed
+            }
+            set top [expr {max($top, $high)}]
+        }
+    }
+}
+puts "finish: closed $closed M7 gaps between grid stacks"
 
 # Fill the empty sites
 # Decap cells are left out, because their shapes can break spacing to the routed wires.
