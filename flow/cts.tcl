@@ -29,10 +29,63 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
 detailed_placement -max_displacement {100 60}
 check_placement -verbose
 
-# Split long leaf wires
-# The update engine's training registers are spread along the tables, and leaf buffers pushed aside by
-# legalization drove them over 55 um of wire, at 72 to 75 ps of clock slew at TT against 60 ps.
-repair_clock_nets -max_wire_length 30
+# Split the far sinks of long leaf nets onto a buffer of their own
+# Legalization pushes a few leaf buffers off their cluster, around a macro, and the flops at the far end
+# then see over 60 ps of clock slew at TT (the update engine's training registers, 55 um from their
+# buffer). Splitting every long clock wire instead unbalanced the tree by up to 100 ps, so only the
+# sinks of leaf nets more than 35 um from their driver move to a new buffer at their centroid.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(35.0 * $dbu)}]
+set long_leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![[[$iterm getInst] getMaster] isBlock]} {
+                set leaf 0
+            }
+            lappend loads $iterm
+        }
+    }
+    if {!$leaf || $driver eq ""} {
+        continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set far {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $x0) + abs($y - $y0) > $reach} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    if {[llength $far] >= 2} {
+        lappend long_leaves $far
+    }
+}
+set split 0
+foreach far $long_leaves {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+        lassign $load iterm x y
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] -load_pins $pins -location $location \
+        -buffer_name clkbuf_split_$split -net_name clknet_split_$split
+    incr split
+}
+puts "cts: split $split long leaf nets"
 detailed_placement
 check_placement -verbose
 
@@ -62,8 +115,9 @@ report_clock_skew -digits 1 > $reports_dir/4_cts.skew.rpt
 report_stage_timing 4_1_tree
 save_stage 4_1_tree
 
-# Repair setup, then hold at the fast corner with a margin for extraction
-repair_timing -setup -repair_tns 100
+# Repair setup, then hold at the fast corner, with margins for routing and extraction
+# Setup lost 27 ps from the tree's estimate to the routed design in the first passes.
+repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 check_placement -verbose

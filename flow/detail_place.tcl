@@ -6,6 +6,9 @@ set_parasitics
 puts "place: padding [pad_cells] cell masters"
 
 # Repair slew, capacitance and fanout
+# The fanout limit splits the history unit's broadcast selects, one of which drove 86 fold registers over
+# 71 ps of wire on the worst routed path of the first passes.
+set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -14,7 +17,7 @@ check_placement -verbose
 # Repair setup at the slow corner
 estimate_parasitics -placement
 report_stage_timing 3_2_before_repair
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100
 detailed_placement
 check_placement -verbose
 optimize_mirroring

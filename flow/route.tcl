@@ -23,7 +23,7 @@ report_stage_timing 5_1_global_route
 
 # Repair what global routing moved, rerouting the changed nets
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
 check_placement -verbose
