@@ -141,9 +141,9 @@ Budgets
      - Stacks to such rails step in y on M5 to the nearest free M6 track.
        A flow check confirms a stack at every strap crossing and none on a
        reserved track.
-     - run ``route-n7``: the sign-off grid check passed with every rail
-       connected, and the conformance report counted 0 shapes in reserved
-       tracks
+     - runs ``route-n7`` and ``route-n7-3``: the sign-off grid check
+       passed with every rail connected, and the conformance report counted
+       0 shapes in reserved tracks
    * - B2
      - The last flop of each chain drives ``scan_out`` in functional mode,
        and with no output delay the eight ports are unconstrained.
@@ -157,8 +157,9 @@ Budgets
      - medium
      - A keep-out of about 15 um in front of the pin edge and an early
        routed trial of that corner.
-     - run ``route-n7``: detailed routing ended with no violation, so none
-       near the checkpoint table, and the sign-off routing check passed
+     - runs ``route-n7`` and ``route-n7-3``: detailed routing ended with no
+       violation, so none near the checkpoint table, and the sign-off
+       routing and DRC checks passed
    * - B4
      - ``clk`` was said to be at the middle of the south edge while 165 pins
        lay west of it, and the per-table result was given as 55 bits where

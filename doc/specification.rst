@@ -458,6 +458,24 @@ tables the macros take 12,792 um2 and the cells 3,883 um2 (run
 and the die adds a 2.16 um margin on each side. The flow derives these
 figures from the netlist each time, so they follow the design.
 
+The RTL is frozen at commit ``ff23185``, and with it the outline:
+
+=================== ====================== ===============
+Outline             Width x height (um)    Area (um2)
+=================== ====================== ===============
+Die                 257.58 x 130.95        33,730
+Core                253.26 x 126.63        32,070
+=================== ====================== ===============
+
+The areas are the sign-off figures ``die_area_um2`` and ``core_area_um2``
+of runs ``route-n7-2`` and ``route-n7-3``, and the starting utilization is
+51.99% by the project's own check. The last RTL change before the freeze
+set ``NUM_TAGGED`` to 7, because placement at six tables held 23,826 cells
+against the planned 48,000 (run ``place-n6``). The routed runs since called
+for no RTL change: their timing misses were closed in the flow. A later RTL
+change needs a reason from a report, a review finding or a failing test, and
+is listed in the run records.
+
 ::
 
   north +--------------------------------------------------------------+

@@ -1,5 +1,5 @@
 place-n7: placement and clock tree at seven tagged tables
-========================================================
+=========================================================
 
 With ``NUM_TAGGED`` = 7 the design was taken through synthesis, scan
 replacement, floorplan, power grid, global and detailed placement and the

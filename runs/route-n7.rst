@@ -18,7 +18,7 @@ Stage               WNS (ps)   TNS (ps)   Hold WNS (ps) Cells (no taps)
 =================== ========== ========== ============= =================
 placement           +1.2       0          -11.1 (fast)  28,297
 clock tree          +46.6      0          +5.2 (fast)   33,596
-detailed routing    (see sign-off below)                33,832
+detailed routing    sign-off   sign-off   sign-off      33,832
 =================== ========== ========== ============= =================
 
 Global routing ended with no overflow (13.7% of the resources used, 358 mm

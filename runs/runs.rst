@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run that decided something, newest last. Slacks are at the slow corner
-(setup) and the fast corner (hold) as the flow's own timer reports them, with
-the SDC's derates and uncertainty and estimated parasitics before routing.
-Area is the core area. A dash means the stage was not reached.
+(setup) and the fast corner (hold). Before routing they are the flow's own
+timer's, with the SDC's derates and uncertainty and estimated parasitics;
+for a routed run they are the sign-off run's, on its own extraction. Area is
+the core area. A dash means the stage was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +50,23 @@ Area is the core area. A dash means the stage was not reached.
      - 256 (grid vias)
      - 32,070
      - :doc:`route-n7`
+   * - route-n7-2
+     - 7
+     - GDS, sign-off
+     - -38.0
+     - -2,049
+     - 4.5
+     - 0
+     - 34 (M7.S.2)
+     - 32,070
+     - :doc:`route-n7-2`
+   * - route-n7-3
+     - 7
+     - GDS, sign-off
+     - 6.1
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 32,070
+     - :doc:`route-n7-3`
