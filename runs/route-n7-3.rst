@@ -65,6 +65,16 @@ Static IR drop                 1.02%          1.29%          <= 3%
 Power on the workload          50.7 mW        50.4 mW
 ============================== ============== ============== ============
 
+The worst paths of the second run::
+
+  setup SS  req_flush_tag[2] (input)  -> u_history/fold[0].aligned[403]    +6.1 ps
+  setup SS  req_flush_tag[2] (input)  -> u_history/history[3]              +7.2 ps
+  hold FF   u_update/flight_table_index[38] -> bank[4] table macro addr_in +7.5 ps
+  hold FF   u_update/entry[3].table_tag[66] -> u_update/train_tag[57]      +7.7 ps
+
+The input path from the fetch unit's flush tag into the history folds is
+still the tightest, as the timing budget of the specification expects.
+
 Power and IR drop rest on the macros' stated power and typical-only
 timing views, so both are estimates. The deck's 20,376 markers of the rules
 that stock blocks also break are not judged.
