@@ -102,3 +102,10 @@ max = 4
 [[goal]]
 figure = "bench_max_tage_latency"
 max = 5
+
+# Outline fixed at RTL freeze: 2:1 core at 52% starting utilization
+# Die 257.58 x 130.95 um (core 253.26 x 126.63 um); the bounds allow less than one site column of change.
+[[goal]]
+figure = "die_area_um2"
+min = 33725
+max = 33735
