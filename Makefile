@@ -5,7 +5,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-NUM_THREADS ?= 4
+# Threads of every stage and of the sign-off run. The results repeat exactly at a fixed
+# count, and the signed-off database was built at this one.
+NUM_THREADS ?= 8
 export NUM_THREADS
 # Yosys's abc hangs with a long temporary path.
 export TMPDIR := /tmp
@@ -178,9 +180,14 @@ own-checks-cases: $(FINAL)
 # Sign-off runs
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/mannheim_bpu.early
-signoff: gds
-	-signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS)
-	$(MAKE) own-checks
+# Fails when either the sign-off run or an own check fails; the own checks run either way.
+# make signoff SIGNOFF_ARGS=--record also renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || { status=1; echo "signoff: sign-off run failed"; }; \
+	$(MAKE) own-checks || { status=1; echo "signoff: an own check failed"; }; \
+	exit $$status
 
 # Continuous integration
 ci:
