@@ -38,7 +38,8 @@
       "+test=reset_mid +seed=7",
       "+test=reset_handshake +seed=8",
       "+test=reset_random +seed=9",
-      "+test=training +seed=10"
+      "+test=training +seed=10",
+      "+test=ckpt_dup_tag +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -118,6 +118,7 @@ module bpu_model #(
   logic [63:0]  checkpoint_written;
   buffered_t    checkpoint_buffer [5];
   int           buffer_count;
+  logic [63:0]  checkpoint_shadowed;
 
   // Update engine
   entry_t       queue [5];
@@ -173,6 +174,11 @@ module bpu_model #(
   int           count_disabled_overrides;
   int           count_buffer_full;
   int           count_displaced_reads;
+  int           count_duplicate_tags;
+  int           count_restore_both;
+  int           count_restore_drained;
+  int           count_update_both;
+  int           count_update_drained;
 
   initial begin
     cycle = 0;
@@ -198,6 +204,11 @@ module bpu_model #(
     count_disabled_overrides = 0;
     count_buffer_full = 0;
     count_displaced_reads = 0;
+    count_duplicate_tags = 0;
+    count_restore_both = 0;
+    count_restore_drained = 0;
+    count_update_both = 0;
+    count_update_drained = 0;
     reset_port_n = 1'b0;
     reset_first_n = 1'b0;
     reset_second_n = 1'b0;
@@ -372,6 +383,16 @@ module bpu_model #(
     answer.meta[20:17] = answer.fast_slot;
     answer.meta[23:21] = 3'(hits);
     return answer;
+  endfunction
+
+  // Buffered checkpoints of a tag
+  function automatic int buffered_entries(logic [5:0] tag);
+    int found;
+    found = 0;
+    for (int i = 0; i < buffer_count; i++)
+      if (checkpoint_buffer[i].tag == tag)
+        found++;
+    return found;
   endfunction
 
   // Checkpoint read, buffer first
@@ -551,6 +572,7 @@ module bpu_model #(
     ring = '0;
     history = '0;
     checkpoint_written = '0;
+    checkpoint_shadowed = '0;
     buffer_count = 0;
     queue_count = 0;
     job_count = 0;
@@ -650,6 +672,10 @@ module bpu_model #(
       // The read of an update that turns out to be dropped still takes the port.
       port_busy = 1'b0;
       if (redirect_cycle == cycle - 1) begin
+        if (buffered_entries(redirect_tag) > 1)
+          count_restore_both++;
+        else if (buffered_entries(redirect_tag) == 1 && checkpoint_shadowed[redirect_tag])
+          count_restore_drained++;
         restore_history = checkpoint_read(redirect_tag, source);
         port_busy = 1'b1;
         count_restores++;
@@ -669,6 +695,10 @@ module bpu_model #(
             queue[i].dropped = 1'b1;
             count_dropped++;
           end else begin
+            if (buffered_entries(queue[i].tag) > 1)
+              count_update_both++;
+            else if (buffered_entries(queue[i].tag) == 1 && checkpoint_shadowed[queue[i].tag])
+              count_update_drained++;
             queue[i].history = checkpoint_read(queue[i].tag, source);
             if (source == 0)
               count_update_buffer++;
@@ -767,14 +797,18 @@ module bpu_model #(
         end
       end
 
-      // Checkpoint buffer
+      // Checkpoint buffer. A tag is shadowed while its older checkpoint is in the table and a
+      // newer one is still buffered.
       if (write_buffer) begin
+        checkpoint_shadowed[checkpoint_buffer[0].tag] = buffered_entries(checkpoint_buffer[0].tag) > 1;
         checkpoint_macro[checkpoint_buffer[0].tag] = checkpoint_buffer[0].history;
         for (int i = 0; i < buffer_count - 1; i++)
           checkpoint_buffer[i] = checkpoint_buffer[i + 1];
         buffer_count--;
       end
       if (stage_valid[1]) begin
+        if (buffered_entries(stage_tag[1]) > 0)
+          count_duplicate_tags++;
         if (buffer_count >= 4)
           fault("checkpoint buffer overflow");
         else begin

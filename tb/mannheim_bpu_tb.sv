@@ -274,6 +274,9 @@ module mannheim_bpu_tb;
   logic        plan_update_mispred;
   logic [3:0]  plan_update_slot;
   logic [5:0]  plan_update_tag;
+  int          plan_update_block;
+  logic        plan_flush;
+  logic [5:0]  plan_flush_tag;
   logic        plan_redirect;
   logic [5:0]  plan_redirect_tag;
   logic        plan_redirect_taken;
@@ -1092,7 +1095,8 @@ module mannheim_bpu_tb;
 
   // Drive the planned transfers
   task automatic drive_plan();
-    req_flush = 1'b0;
+    req_flush = plan_flush;
+    req_flush_tag = plan_flush_tag;
     req_valid = plan_request;
     req_addr = plan_request_addr;
     req_tag = plan_request_tag;
@@ -1103,14 +1107,16 @@ module mannheim_bpu_tb;
     upd_taken_mask = plan_update_taken;
     upd_mispred = plan_update_mispred;
     upd_mispred_slot = plan_update_slot;
-    upd_meta = {18'd0, plan_update_tag};
-    update_block = -1;
+    upd_meta = plan_update_block >= 0 ? block_meta[plan_update_block] : {18'd0, plan_update_tag};
+    update_block = plan_update_block;
     redir_valid = plan_redirect;
     redir_tag = plan_redirect_tag;
     redir_taken = plan_redirect_taken;
     redirect_block = plan_redirect && !plan_redirect_unwritten ? int'(plan_redirect_tag) : -1;
     plan_request = 1'b0;
     plan_update = 1'b0;
+    plan_update_block = -1;
+    plan_flush = 1'b0;
     plan_redirect = 1'b0;
   endtask
 
@@ -2250,6 +2256,188 @@ module mannheim_bpu_tb;
     history_sweep();
   endtask
 
+  // Two checkpoints of one tag in the write buffer. Cycle c is the first lookup's cycle 1 of the
+  // reused tag. The head, a second block and the tag are fetched in c-3 to c-1, a flush naming
+  // the head squashes the other two in c, and the tag is fetched again in c+1. Filler updates
+  // accepted from c-2 on hold the checkpoint port in c-1 to c+2, and a fifth one in c+3 keeps the
+  // older checkpoint buffered until the read in c+6. With four, it drains in c+5.
+  longint dup_rounds;
+  longint dup_alias_hits;
+
+  task automatic plan_lookup(logic [41:0] addr, int tag);
+    plan_request = 1'b1;
+    plan_request_addr = addr;
+    plan_request_tag = 6'(tag);
+  endtask
+
+  task automatic plan_block_update(int tag, logic [15:0] branches, logic [15:0] taken, logic mispred);
+    plan_update = 1'b1;
+    plan_update_op = 2'd0;
+    plan_update_addr = block_addr[tag];
+    plan_update_branches = branches;
+    plan_update_taken = taken;
+    plan_update_mispred = mispred;
+    plan_update_slot = 4'd15;
+    plan_update_tag = 6'(tag);
+    plan_update_block = tag;
+  endtask
+
+  // Drive one cycle of the sequence, each planned transfer taken at once
+  task automatic dup_cycle(string label);
+    logic request;
+    logic update;
+    logic redirect;
+    request = plan_request;
+    update = plan_update;
+    redirect = plan_redirect;
+    cycle();
+    if (request && !(req_valid && req_ready))
+      bench_fail($sformatf("ckpt_dup_tag: %s, request not taken", label));
+    if (update && !(upd_valid && upd_ready))
+      bench_fail($sformatf("ckpt_dup_tag: %s, update not taken", label));
+    if (redirect && !(redir_valid && redir_ready))
+      bench_fail($sformatf("ckpt_dup_tag: %s, redirect not taken", label));
+  endtask
+
+  // Address that meets the fast row and the table 1 entry of a lookup history under the current one
+  function automatic logic [41:0] dup_alias(logic [41:0] addr, logic [CHECKPOINT_BITS-1:0] used);
+    logic [CHECKPOINT_BITS-1:0] current;
+    logic [41:0] moved;
+    logic [11:0] used_tag;
+    logic [11:0] current_tag;
+    current = model_history_row();
+    moved = addr;
+    moved[8:1] = addr[8:1] ^ used[16:9] ^ current[16:9];
+    moved[16:9] = addr[16:9] ^ moved[8:1] ^ addr[8:1] ^ used[24:17] ^ current[24:17];
+    used_tag = used[36:25] ^ {used[47:37], 1'b0};
+    current_tag = current[36:25] ^ {current[47:37], 1'b0};
+    moved[32:21] = addr[32:21] ^ moved[20:9] ^ addr[20:9] ^ used_tag ^ current_tag;
+    return moved;
+  endfunction
+
+  // One reuse of a tag. Variant 0 restores with both checkpoints buffered and trains after the
+  // older one drains. Variants 1 to 3 read once the older one has drained: a restore, a restore
+  // with an update in the same cycle, and an update alone.
+  task automatic dup_round(int variant);
+    int fillers [5];
+    int filler_count;
+    int head;
+    int second;
+    int reused;
+    int probe;
+    longint taken_cycle;
+    logic [41:0] reused_addr;
+    logic [CHECKPOINT_BITS-1:0] reused_history;
+    logic [15:0] taken;
+
+    // Answered blocks for the filler updates
+    filler_count = variant == 0 ? 5 : 4;
+    for (int f = 0; f < filler_count; f++) begin
+      fillers[f] = pick_tag();
+      direct_request(random_addr(), fillers[f], taken_cycle);
+    end
+    wait_engine_idle();
+    while (model.buffer_count != 0)
+      cycle();
+
+    // Fetch the head, the second block and the tag in c-3 to c-1
+    head = pick_tag();
+    plan_lookup(random_addr(), head);
+    dup_cycle("head block");
+    second = pick_tag();
+    plan_lookup(random_addr(), second);
+    plan_block_update(fillers[0], 16'(random32()), 16'(random32()), random32()[0]);
+    dup_cycle("second block");
+    reused = pick_tag();
+    plan_lookup(random_addr(), reused);
+    plan_block_update(fillers[1], 16'(random32()), 16'(random32()), random32()[0]);
+    dup_cycle("first lookup of the tag");
+
+    // Flush the younger two in c
+    plan_flush = 1'b1;
+    plan_flush_tag = 6'(head);
+    plan_block_update(fillers[2], 16'(random32()), 16'(random32()), random32()[0]);
+    dup_cycle("flush");
+    if (!(fast_valid && fast_tag == 6'(head)))
+      bench_fail("ckpt_dup_tag: flush cycle without the head's fast answer");
+
+    // Fetch the tag again in c+1
+    reused_addr = random_addr();
+    plan_lookup(reused_addr, reused);
+    plan_block_update(fillers[3], 16'(random32()), 16'(random32()), random32()[0]);
+    dup_cycle("second lookup of the tag");
+    if (filler_count == 5)
+      plan_block_update(fillers[4], 16'(random32()), 16'(random32()), random32()[0]);
+    dup_cycle("fifth filler");
+    reused_history = model_history_row();
+    run_cycles(2);
+
+    // Read the tag's checkpoint from c+6 on
+    taken = 16'(random32()) | 16'h0001;
+    if (variant <= 2) begin
+      plan_redirect = 1'b1;
+      plan_redirect_tag = 6'(reused);
+      plan_redirect_taken = random32()[0];
+    end
+    if (variant >= 2)
+      plan_block_update(reused, 16'hffff, taken, 1'b1);
+    dup_cycle("read of the tag");
+    if (!(tage_valid && tage_tag == 6'(reused)))
+      bench_fail("ckpt_dup_tag: read planned without the tag's tagged answer");
+    if (variant <= 1) begin
+      run_cycles(1);
+      plan_block_update(reused, 16'hffff, taken, 1'b1);
+      dup_cycle("late update of the tag");
+    end
+
+    // Wait one cycle first, since the model queues the update at the next edge
+    cycle();
+    wait_engine_idle();
+
+    // Look up the trained fast row and table 1 entry under the current history
+    probe = pick_tag();
+    direct_request(dup_alias(reused_addr, reused_history), probe, taken_cycle);
+    wait_engine_idle();
+    if (block_meta[probe][8:6] != 3'd0)
+      dup_alias_hits++;
+
+    // Retire the blocks left
+    while (answered.size() > 0)
+      retire(answered[0], 1'b0);
+    dup_rounds++;
+  endtask
+
+  // An update cannot read a tag while both checkpoints are buffered. Its block answers five
+  // cycles after the older checkpoint enters, and holding the port that long takes a sixth
+  // update, one more than the queue admits.
+  task automatic test_ckpt_dup_tag();
+    apply_reset(4);
+    quiet_settings();
+    wait_reset_done();
+    dup_rounds = 0;
+    dup_alias_hits = 0;
+    directed_start(1'b0);
+    for (int round = 0; round < 160; round++) begin
+      dup_round(round % 4);
+      if (round % 40 == 39)
+        $display("ckpt_dup_tag: round %0d at cycle %0d, %0d checkpoints enqueued beside one of the same tag",
+                 round + 1, now, model.count_duplicate_tags);
+    end
+    directed_end();
+    $display("ckpt_dup_tag: %0d checkpoints enqueued beside one of the same tag", model.count_duplicate_tags);
+    $display("ckpt_dup_tag: restores with both buffered %0d, after the older drained %0d", model.count_restore_both,
+             model.count_restore_drained);
+    $display("ckpt_dup_tag: update reads with both buffered %0d, after the older drained %0d", model.count_update_both,
+             model.count_update_drained);
+    $display("ckpt_dup_tag: %0d of %0d aliases met the trained table 1 entry", dup_alias_hits, dup_rounds);
+    if (model.count_duplicate_tags == 0)
+      bench_fail("no checkpoint enqueued beside one of the same tag");
+    if (model.count_restore_both == 0 || model.count_restore_drained == 0 || model.count_update_drained == 0)
+      bench_fail("a read of a duplicate tag was not reached");
+    if (dup_alias_hits < dup_rounds)
+      bench_fail("aliases missed the trained entries");
+  endtask
+
   // End of run
   task automatic finish_run();
     if (finishing)
@@ -2361,6 +2549,9 @@ module mannheim_bpu_tb;
     plan_update_mispred = 1'b0;
     plan_update_slot = '0;
     plan_update_tag = '0;
+    plan_update_block = -1;
+    plan_flush = 1'b0;
+    plan_flush_tag = '0;
     plan_redirect = 1'b0;
     plan_redirect_tag = '0;
     plan_redirect_taken = 1'b0;
@@ -2425,6 +2616,7 @@ module mannheim_bpu_tb;
       "reset_handshake": test_reset_handshake();
       "reset_random": test_reset_random();
       "training": test_training();
+      "ckpt_dup_tag": test_ckpt_dup_tag();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     run_cycles(12);
