@@ -118,9 +118,13 @@ gds: $(FLOW)/6_final.gds
 VIEWS := $(FLOW)/views
 VIEW_CORNERS := SS TT FF
 VIEWS_INPUTS := $(FLOW)/6_final.odb $(COMMON) flow/tracks.tcl flow/views.tcl constraints/func.sdc
+VIEW_FILES := $(VIEWS)/mannheim_bpu.gds $(VIEWS)/mannheim_bpu.v $(VIEWS)/mannheim_bpu_pwr.v \
+	$(VIEWS)/mannheim_bpu.lef $(VIEWS)/mannheim_bpu_pins.txt $(VIEW_CORNERS:%=$(VIEWS)/mannheim_bpu_%.lib) \
+	$(VIEWS)/mannheim_bpu.spef $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
 $(STAMPS)/views.hash: $(FLOW)/6_final.gds FORCE
 	$(call stamp,$(VIEWS_INPUTS))
-$(VIEWS)/mannheim_bpu.lef $(VIEWS)/mannheim_bpu.spef &: $(STAMPS)/views.hash
+$(VIEWS)/mannheim_bpu.lef $(VIEWS)/mannheim_bpu.spef $(VIEWS)/mannheim_bpu_pins.txt $(VIEWS)/mannheim_bpu_pwr.v &: \
+		$(STAMPS)/views.hash
 	VIEWS_DIR=$(VIEWS) VIEWS_DATABASE=$(FLOW)/6_final.odb $(OPENROAD) flow/views.tcl 2>&1 \
 		| tee $(LOGS)/6_views.log | grep -E "^views:"
 $(VIEWS)/mannheim_bpu_%.lib: $(STAMPS)/views.hash $(VIEWS)/mannheim_bpu.spef
@@ -129,8 +133,30 @@ $(VIEWS)/mannheim_bpu_%.lib: $(STAMPS)/views.hash $(VIEWS)/mannheim_bpu.spef
 $(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
-views: $(VIEWS)/mannheim_bpu.lef $(VIEWS)/mannheim_bpu.spef $(VIEW_CORNERS:%=$(VIEWS)/mannheim_bpu_%.lib) \
-	$(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+$(VIEWS)/mannheim_bpu.gds: $(FLOW)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/mannheim_bpu.v: $(FLOW)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $(FLOW)/6_final.v $@
+views: $(VIEW_FILES)
+	$(OPENROAD) -python scripts/check_views.py --database $(FLOW)/6_final.odb --views $(VIEWS) \
+		--corners "$(VIEW_CORNERS)" 2>&1 | tee $(LOGS)/6_views_check.log | grep "^check_views:"
+
+# The view check seen failing on damaged copies of the views
+.PHONY: views-case handoff
+views-case:
+	scripts/check_view_cases.sh $(VIEWS) "$(VIEW_CORNERS)"
+
+# Views, pin table and conformance report in one folder for chip integration
+# The folder is written even when conformance fails, and the target then fails after it.
+HANDOFF := build/handoff
+handoff: views
+	@status=0; \
+	$(MAKE) --no-print-directory conformance || status=1; \
+	scripts/handoff.sh $(VIEWS) $(HANDOFF) $(FLOW)/6_final.odb $(CONFORMANCE_REPORT) "$(VIEW_CORNERS)" || exit 1; \
+	if [ $$status -ne 0 ]; then echo "handoff: FAIL conformance fails, see $(HANDOFF)/conformance.txt"; fi; \
+	exit $$status
 
 # Timing report of a saved stage, such as make report STAGE=5_route
 STAGE ?= 3_place
@@ -164,8 +190,10 @@ xcheck-case:
 
 # Own checks of what sign-off does not measure, each with the bad inputs that it must fail on
 FINAL := $(FLOW)/6_final.odb
+CONFORMANCE_REPORT := $(FLOW)/reports/conformance.txt
 conformance: $(FINAL)
-	CHECK_DATABASE=$(FINAL) $(OPENROAD) scripts/conformance.tcl 2>&1 | grep "^conformance"
+	CHECK_DATABASE=$(FINAL) CHECK_REPORT=$(CONFORMANCE_REPORT) $(OPENROAD) scripts/conformance.tcl 2>&1 \
+		| grep "^conformance"
 slvt: $(FINAL)
 	CHECK_DATABASE=$(FINAL) $(OPENROAD) scripts/slvt_share.tcl 2>&1 | grep "^slvt_share"
 utilization: $(FLOW)/2_floorplan.odb

@@ -9,43 +9,67 @@ the internal rules in the specification.
 Views
 -----
 
-The views below, apart from the committed constraints and pin order, are
-rebuilt from the repository by ``make``.
+``make handoff`` collects the views below in ``build/handoff/``, with a
+manifest (``MANIFEST.txt``) that gives each file's size, a digest, the commit
+(``git describe``) and the database that the views were built from, and the
+conformance report. Apart from the pin order and the constraints, which are
+committed, every file is rebuilt from the final database by ``make views``
+in ``build/flow/views/``.
 
-=========== =============================================== ==================
-View        File                                            Target
-=========== =============================================== ==================
-Netlist     ``build/flow/6_final.v``                        ``make gds``
-Layout      ``build/flow/6_final.gds``                      ``make gds``
-Database    ``build/flow/6_final.odb``                      ``make gds``
-Abstract    ``build/flow/views/mannheim_bpu.lef``           ``make views``
-Timing (SS) ``build/flow/views/mannheim_bpu_SS.lib``        ``make views``
-Timing (TT) ``build/flow/views/mannheim_bpu_TT.lib``        ``make views``
-Timing (FF) ``build/flow/views/mannheim_bpu_FF.lib``        ``make views``
-Parasitics  ``build/flow/views/mannheim_bpu.spef``          ``make views``
-Constraints ``constraints/func.sdc``,                       committed, copied
-            ``constraints/shift.sdc``                       by ``make views``
-Pin order   ``flow/pin_order.cfg``                          committed
-=========== =============================================== ==================
+========================= ====================================================
+File                      View
+========================= ====================================================
+``mannheim_bpu.gds``      layout, the flow's final GDS
+``mannheim_bpu.v``        netlist without supply pins
+``mannheim_bpu_pwr.v``    netlist with ``VDD`` and ``VSS``, for LVS
+``mannheim_bpu.lef``      abstract
+``mannheim_bpu_pins.txt`` signal pins west to east, with layer, centre and
+                          track
+``mannheim_bpu_SS.lib``   timing at SS, and likewise ``_TT`` and ``_FF``
+``mannheim_bpu.spef``     parasitics
+``func.sdc``,             functional and scan shift constraints
+``shift.sdc``
+``func_model_SS.sdc``     the functional constraints that the SS timing view
+                          was computed with, and likewise for TT and FF
+``pin_order.cfg``         the flow's pin order file
+``conformance.txt``       conformance report of the database
+========================= ====================================================
 
-The abstract has the signal pins on M5 and the ``VDD`` and ``VSS`` straps on
-M9 as pins. M1 to M9 are obstructed over the block, except the reserved
-tracks on M6 and M7, which are left open for your routing (see Routing over
-the block).
+Well taps and fill cells are left out of both netlists. The GDS holds the
+SRAM macros as references to empty cells, because the kit has no layout of
+them, so you merge their layout at the chip level.
+
+The abstract gives the outline with its origin, the signal pins on M5 on the
+south edge, and ``VDD`` and ``VSS`` as pins on their M8 and M9 straps. M1 to
+M9 are obstructed over the block, except the reserved tracks on M6 and M7,
+which are left open for your routing (see Routing over the block).
 
 Each timing view models the block in functional mode at one corner, with its
-clock tree and the extracted parasitics. It is computed from a copy of the
-functional constraints without the fetch unit's driver and loads
-(``func_model_SS.sdc`` and so on, beside the views), so you apply your own
-to its pins. ``scan_en``, ``test_mode`` and the inputs that the block does
-not read have no arcs, and ``VDD`` and ``VSS`` appear as plain input pins.
-The on-chip variation derates of the constraints are not in the views. The
-parasitics are extracted once with the kit's rules and serve every corner.
+clock tree and the extracted parasitics. Every arc is related to ``clk``:
+setup and hold at the inputs, clock-to-output at the outputs, and the clock
+tree's insertion delay at ``clk``, which also carries its pin capacitance.
+The area is the block's outline, and the leakage is that of the power
+analysis at the corner. The view is computed from a copy of the functional
+constraints without the fetch unit's driver and loads (``func_model_SS.sdc``
+and so on), so you apply your own to its pins. ``scan_en``, ``test_mode`` and
+the inputs that the block does not read have no arcs, and ``VDD`` and
+``VSS`` appear as plain input pins. The on-chip variation derates of the
+constraints are not in the views. The parasitics are extracted once with the
+kit's rules and serve every corner.
 
 The SRAM macros' Liberty is typical only. The constraints derate it by 10%,
 but the timing views use it without the derate at every corner, so the
-timing of every path through a macro in them is an estimate. The Liberty
-files don't carry this note, so keep it with them.
+timing of every path through a macro in them is an estimate, and so is the
+macros' share of the leakage. Each timing view says so in its library
+comment.
+
+``make views`` ends with a check of every view against the database, and
+fails when a view is missing, empty or cut short, or disagrees with it: a pin
+or port count, a pin shape, layer, edge or track, an obstruction over a
+reserved track, a Liberty file without a clock pin, arcs, area or leakage, a
+net count of the parasitics, a netlist without the top module, or a GDS
+without the top cell. It prints what each view holds. ``make views-case``
+runs the check on damaged copies of the views, each of which must fail.
 
 Placement and pins
 ------------------

@@ -18,18 +18,66 @@ if {$corner eq ""} {
     read_db $database
     puts "views: read $database"
 
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Add the straps of every supply layer to the supply pins
+    # The database holds the supply pins on M9 alone. The M8 straps that cross the block are added as
+    # pin shapes in this session only, so the chip's grid can connect on either layer. The stack pads
+    # on M8 stay obstruction.
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} || [llength [$net getBTerms]] != 1} {
+            continue
+        }
+        set bterm [lindex [$net getBTerms] 0]
+        set pinned {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend pinned [[$box getTechLayer] getName]
+            }
+        }
+        foreach name $supply_layers {
+            if {$name in $pinned} {
+                continue
+            }
+            set layer [$tech findLayer $name]
+            set bpin [odb::dbBPin_create $bterm]
+            set straps 0
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [$box getTechLayer] eq $layer && max([$box getDX], [$box getDY]) > [$die dx] / 2} {
+                        odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                        incr straps
+                    }
+                }
+            }
+            if {$straps == 0} {
+                error "views: [$net getName] has no $name strap across the block"
+            }
+            $bpin setPlacementStatus FIRM
+            puts "views: [$net getName] pin takes $straps $name straps"
+        }
+    }
+
     # Write the abstract
     write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
     set file [open $views_dir/$design_name.lef]
     set abstract [read $file]
     close $file
 
+    # State the origin, which the abstract leaves out
+    set origin_line [format "ORIGIN %.3f %.3f ;" [expr {(0 - [$die xMin]) / double($dbu)}] [expr {(0 - [$die yMin]) / double($dbu)}]]
+    if {![regsub {\n( +)SIZE } $abstract "\n\\1$origin_line\n\\1SIZE " abstract]} {
+        error "views: the abstract has no SIZE line"
+    }
+
     # Open the reserved M6 and M7 tracks in the abstract
     # The bloated obstruction covers each layer whole, which would keep the core off the tracks that the
     # block leaves free for it. The obstruction is split into strips that end at the facing edges of the
     # wires beside each reserved track, so a wire on that track keeps the spacing that the block's router kept.
     source flow/tracks.tcl
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set number {(-?[0-9.]+)}
     foreach name $reserved_layers {
         if {![regexp "\n( +)LAYER $name ;\n( +)RECT +$number +$number +$number +$number ;\n" $abstract whole indent rect_indent xmin ymin xmax ymax]} {
@@ -62,6 +110,53 @@ if {$corner eq ""} {
     puts -nonewline $file $abstract
     close $file
     check_view $views_dir/$design_name.lef
+
+    # List the signal pins west to east
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                    [$bterm getName] [string tolower [$bterm getIoType]] [$box getTechLayer] $box]
+            }
+        }
+    }
+    set file [open $views_dir/${design_name}_pins.txt w]
+    puts $file "# Signal pins of $design_name from $database, west to east, centres in um"
+    puts $file [format "%-5s %-22s %-6s %-6s %-5s %10s %8s %6s" order port dir layer edge x y track]
+    set order 0
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin x y name direction layer box
+        set edge ""
+        foreach {side low high} [list south [$box yMin] [$die yMin] north [$die yMax] [$box yMax] \
+                west [$box xMin] [$die xMin] east [$die xMax] [$box xMax]] {
+            if {$low == $high} {
+                set edge $side
+            }
+        }
+        set grid [$block findTrackGrid $layer]
+        set track -
+        if {$grid ne "NULL"} {
+            set centre [expr {[$layer getDirection] eq "VERTICAL" ? $x : $y}]
+            set tracks [expr {[$layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
+            set index [lsearch -exact -integer $tracks $centre]
+            if {$index >= 0} {
+                set track $index
+            }
+        }
+        puts $file [format "%-5d %-22s %-6s %-6s %-5s %10.3f %8.3f %6s" [incr order] $name $direction \
+            [$layer getName] [expr {$edge eq "" ? "-" : $edge}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $track]
+    }
+    close $file
+    check_view $views_dir/${design_name}_pins.txt
+
+    # Write the netlist with supply pins
+    # Well taps and fill are left out as in the final netlist.
+    write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER*} $views_dir/${design_name}_pwr.v
+    check_view $views_dir/${design_name}_pwr.v
 
     # Extract and write the parasitics
     define_process_corner -ext_model_index 0 X
@@ -117,5 +212,44 @@ puts "views: read constraints/func.sdc without its $dropped port driver and load
 read_spef $views_dir/$design_name.spef
 
 # Write the timing view
-write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $views_dir/${design_name}_$corner.lib
-check_view $views_dir/${design_name}_$corner.lib
+set liberty $views_dir/${design_name}_$corner.lib
+write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $liberty
+set file [open $liberty]
+set model [read $file]
+close $file
+
+# Give the footprint as the area
+# write_timing_model sums the areas of the instances. The block takes its whole outline at the top level.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set footprint [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+if {![regexp -line {^(\s*)area\s*:\s*([0-9.eE+-]+)\s*;?\s*$} $model line indent instance_area]} {
+    error "views: $liberty has no area line"
+}
+
+# Add the leakage at this corner
+# write_timing_model leaves it out. The power analysis of this session gives it, with the SRAM
+# macros' leakage taken from their typical view.
+set power [sta::design_power [lindex [sta::scenes] 0]]
+if {[llength $power] < 4 || ![string is double -strict [lindex $power 2]]} {
+    error "views: no leakage from the power analysis ($power)"
+}
+set leakage_units [regexp -inline {leakage_power_unit\s*:\s*1(p|n|u|m)W} $model]
+if {$leakage_units eq ""} {
+    error "views: $liberty has no leakage_power_unit of 1 pW, nW, uW or mW"
+}
+set scale [dict get {p 1e12 n 1e9 u 1e6 m 1e3} [lindex $leakage_units 1]]
+set leakage [format %.3f [expr {[lindex $power 2] * $scale}]]
+set model [string map [list $line "${indent}area : $footprint ;\n${indent}cell_leakage_power : $leakage ;"] $model]
+
+# Say where the view comes from in the library comment
+set note "$design_name at $corner from [file tail $database]. The SRAM macros have a typical timing view only, so paths through them are estimates."
+if {![regsub {comment\s*:\s*"[^"]*"\s*;} $model "comment : \"$note\" ;" model]} {
+    error "views: $liberty has no comment line"
+}
+set file [open $liberty w]
+puts -nonewline $file $model
+close $file
+puts "views: $corner area $footprint um2 (instances $instance_area um2), leakage $leakage [lindex $leakage_units 1]W"
+check_view $liberty

@@ -504,10 +504,30 @@ dict for {y cells} $rows {
 }
 puts "conformance: $padding_count of $padded padded cells lost their padding of [um $site_width] um"
 
+# Judge the three counts
+if {$routed} {
+    set figures "reserved_tracks $reserved_count, trunk_off_layers $trunk_count, padding_lost $padding_count"
+    set clean [expr {$reserved_count == 0 && $trunk_count == 0 && $padding_count == 0}]
+} else {
+    set figures "reserved_tracks n/a, trunk_off_layers n/a, padding_lost $padding_count"
+    set clean [expr {$padding_count == 0}]
+}
+if {$unrouted_trunk} {
+    append figures ", $unrouted_trunk trunk nets unrouted"
+    set clean 0
+}
+
 # Write the report
 file mkdir [file dirname $report_file]
 set handle [open $report_file w]
-puts $handle "Conformance of [file tail $database]"
+if {[catch {exec git describe --always --dirty} commit]} {
+    set commit "unknown (git describe failed)"
+}
+puts $handle "Conformance of $database"
+puts $handle ""
+puts $handle "Database: $database ([file size $database] bytes, written [clock format [file mtime $database] -format {%Y-%m-%d %H:%M:%S}])"
+puts $handle "Commit:   $commit"
+puts $handle "Verdict:  [expr {$clean ? {PASS} : {FAIL}}] ($figures; each count must be zero)"
 puts $handle ""
 if {$routed} {
     puts $handle "reserved_track_shapes $reserved_count"
@@ -527,6 +547,18 @@ dict for {name pattern} $reserved {
 }
 puts $handle "clock network: [llength $trunk_nets] trunk nets, $leaf_nets leaf nets, landing limit [um $landing] um"
 puts $handle "padded cells: $padded, site [um $site_width] um"
+puts $handle ""
+puts $handle "How each count is measured"
+puts $handle ""
+puts $handle "reserved_track_shapes: every routed wire, patch, via and special wire and every pin shape on\
+    [join $reserved_layers { and }] that comes within half a wire width of the centre line of a reserved track.\
+    The reserved tracks are the phase that the database's track grid leaves out, one in $reserved_every."
+puts $handle "trunk_segments_off_layers: wire segments longer than [um $landing] um on a layer other than\
+    [join $clock_layers { and }], on clock nets that are not leaves. The clock network is traced from the clk\
+    port through buffers, inverters and clock gates, and a leaf net drives only clock pins of flops, gates and macros."
+puts $handle "padding_lost: flops, clock gates and cells with $padded_min_pins or more signal pins that have another\
+    cell less than one site ([um $site_width] um) away on either side in their row. Fill and macros are neither\
+    padded cells nor neighbours."
 foreach {title lines total} [list "Shapes on reserved tracks" $reserved_lines $reserved_count \
         "Trunk segments off the clock layers" $trunk_lines [expr {$trunk_count + $unrouted_trunk}] \
         "Cells without padding" $padding_lines $padding_count] {
@@ -541,18 +573,7 @@ foreach {title lines total} [list "Shapes on reserved tracks" $reserved_lines $r
 close $handle
 puts "conformance: wrote $report_file"
 
-# Judge the three counts
-if {$routed} {
-    set figures "reserved_tracks $reserved_count, trunk_off_layers $trunk_count, padding_lost $padding_count"
-    set clean [expr {$reserved_count == 0 && $trunk_count == 0 && $padding_count == 0}]
-} else {
-    set figures "reserved_tracks n/a, trunk_off_layers n/a, padding_lost $padding_count"
-    set clean [expr {$padding_count == 0}]
-}
-if {$unrouted_trunk} {
-    append figures ", $unrouted_trunk trunk nets unrouted"
-    set clean 0
-}
+# Give the verdict
 if {$clean} {
     puts "conformance: PASS $figures"
     exit 0
