@@ -189,6 +189,7 @@ xcheck-case:
 	else echo "xcheck-case: the unreset flag failed as it must"; fi
 
 # Own checks of what sign-off does not measure, each with the bad inputs that it must fail on
+# They read the built files as they are and never start a flow stage, so that a planted fault is judged.
 FINAL := $(FLOW)/6_final.odb
 CONFORMANCE_REPORT := $(FLOW)/reports/conformance.txt
 conformance: $(FINAL)
@@ -196,7 +197,7 @@ conformance: $(FINAL)
 		| grep "^conformance"
 slvt: $(FINAL)
 	CHECK_DATABASE=$(FINAL) $(OPENROAD) scripts/slvt_share.tcl 2>&1 | grep "^slvt_share"
-utilization: $(FLOW)/2_floorplan.odb
+utilization:
 	CHECK_DATABASE=$(FLOW)/2_floorplan.odb $(OPENROAD) scripts/start_utilization.tcl 2>&1 | grep "^start_utilization"
 scan-shift: $(FINAL)
 	tclsh scripts/scan_shift.tcl -netlist $(FLOW)/6_final.v -report $(FLOW)/reports/scan_chains.txt

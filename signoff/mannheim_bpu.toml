@@ -44,3 +44,59 @@ what = "unread_input"
 names = ["upd_meta[6]", "upd_meta[7]", "upd_meta[8]", "upd_meta[9]", "upd_meta[10]", "upd_meta[11]", "upd_meta[12]", "upd_meta[13]", "upd_meta[14]",
          "upd_meta[15]", "upd_meta[16]", "upd_meta[17]", "upd_meta[18]", "upd_meta[19]", "upd_meta[20]", "upd_meta[21]", "upd_meta[22]", "upd_meta[23]"]
 reason = "the update engine reads only the fetch tag of the returned metadata, and the other fields are for the back end's statistics"
+
+# Own checks on their bad inputs, planted in the copy of the project and its build
+[[fault]]
+name = "conformance_reserved_track_wire"
+build = "scripts/plant_case.sh --in-copy tests/cases/conformance/reserved_track_wire.tcl"
+command = "make conformance"
+says = "conformance: FAIL"
+needs = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
+name = "conformance_clock_trunk_m3"
+build = "scripts/plant_case.sh --in-copy tests/cases/conformance/clock_trunk_m3.tcl"
+command = "make conformance"
+says = "conformance: FAIL"
+needs = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
+name = "conformance_padding_lost"
+build = "scripts/plant_case.sh --in-copy tests/cases/conformance/padding_lost.tcl"
+command = "make conformance"
+says = "conformance: FAIL"
+needs = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
+name = "slvt_share_swap_to_slvt"
+build = "scripts/plant_case.sh --in-copy tests/cases/slvt_share/swap_to_slvt.tcl"
+command = "make slvt"
+says = "slvt_share: FAIL"
+needs = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
+name = "start_utilization_extra_flops"
+build = "scripts/plant_case.sh --in-copy tests/cases/start_utilization/extra_flops.tcl"
+command = "make utilization"
+says = "start_utilization: FAIL"
+needs = ["build/flow/2_floorplan.odb"]
+release = true
+
+[[fault]]
+name = "scan_shift_cut_scan_in"
+build = "scripts/plant_case.sh --in-copy tests/cases/scan_shift/cut_scan_in.awk"
+command = "make scan-shift"
+says = "scan_shift: FAIL"
+needs = ["build/flow/6_final.v"]
+release = true
+
+[[fault]]
+name = "xcheck_unreset_flag"
+build = "scripts/plant_case.sh --in-copy tests/cases/xcheck_unreset_flag.sv"
+command = "make xcheck"
+says = "XCHECK FAIL"
+release = true
