@@ -24,7 +24,7 @@ COMMON := flow/config.tcl flow/load.tcl
 
 .PHONY: all synth floorplan pdn gpl place cts route gds views report image check-floorplan check-floorplan-case \
 	early signoff ci clean xcheck xcheck-case conformance slvt utilization scan-shift \
-	own-checks own-checks-cases FORCE
+	own-checks own-checks-cases trunk-diagnosis hold-skew FORCE
 
 all: gds views
 
@@ -87,21 +87,44 @@ $(FLOW)/4_cts.odb: $(STAMPS)/cts.hash
 	REPORT_STAGE=4_cts $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/4_cts_report.log | grep -E "^report:"
 cts: $(FLOW)/4_cts.odb
 
-# Global and detailed routing
-ROUTE_INPUTS := $(FLOW)/4_cts.odb $(COMMON) flow/tracks.tcl flow/route.tcl constraints/func.sdc
-$(STAMPS)/route.hash: $(FLOW)/4_cts.odb FORCE
+# Global routing and pin access
+GROUTE_INPUTS := $(FLOW)/4_cts.odb $(COMMON) flow/tracks.tcl flow/global_route.tcl constraints/func.sdc
+$(STAMPS)/groute.hash: $(FLOW)/4_cts.odb FORCE
+	$(call stamp,$(GROUTE_INPUTS))
+$(FLOW)/5_1_global_route.odb: $(STAMPS)/groute.hash
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log | grep -E "^(route|flow):"
+
+# Clock trunk alone, between walls on M2 to M5
+# Each detailed route runs in a session of its own, because the router keeps the design that it read first.
+TRUNK_INPUTS := $(FLOW)/5_1_global_route.odb $(COMMON) flow/tracks.tcl flow/clock_trunk.tcl flow/route_trunk.tcl
+$(STAMPS)/trunk.hash: $(FLOW)/5_1_global_route.odb FORCE
+	$(call stamp,$(TRUNK_INPUTS))
+$(FLOW)/5_2_clock_trunk.odb: $(STAMPS)/trunk.hash
+	TRUNK_PASS=walls $(OPENROAD) flow/route_trunk.tcl 2>&1 | tee $(LOGS)/5_2_trunk_walls.log \
+		| grep -E "^(clock trunk|tracks|flow):"
+	TRUNK_PASS=mend $(OPENROAD) flow/route_trunk.tcl 2>&1 | tee $(LOGS)/5_2_clock_trunk.log \
+		| grep -E "^(clock trunk|tracks|flow):"
+
+# Every other net in detail, with the trunk held
+ROUTE_INPUTS := $(FLOW)/5_2_clock_trunk.odb $(COMMON) flow/tracks.tcl flow/clock_trunk.tcl flow/detail_route.tcl \
+	constraints/func.sdc
+$(STAMPS)/route.hash: $(FLOW)/5_2_clock_trunk.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 $(FLOW)/5_route.odb: $(STAMPS)/route.hash
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log | grep -E "^(route|flow):"
+	ROUTE_INPUT=5_2_clock_trunk ROUTE_OUTPUT=5_route $(OPENROAD) flow/detail_route.tcl 2>&1 \
+		| tee $(LOGS)/5_route.log | grep -E "^(route|tracks|flow):"
 	REPORT_STAGE=5_route $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/5_route_report.log | grep -E "^report:"
 route: $(FLOW)/5_route_repair.odb
 
 # Hold and setup repair on the routed design
-REPAIR_INPUTS := $(FLOW)/5_route.odb $(COMMON) flow/tracks.tcl flow/route_repair.tcl constraints/func.sdc
+REPAIR_INPUTS := $(FLOW)/5_route.odb $(COMMON) flow/tracks.tcl flow/clock_trunk.tcl flow/route_repair.tcl \
+	flow/detail_route.tcl constraints/func.sdc
 $(STAMPS)/repair.hash: $(FLOW)/5_route.odb FORCE
 	$(call stamp,$(REPAIR_INPUTS))
 $(FLOW)/5_route_repair.odb: $(STAMPS)/repair.hash
-	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_route_repair.log | grep -E "^(route|flow):"
+	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_4_repaired.log | grep -E "^(route|flow):"
+	ROUTE_INPUT=5_4_repaired ROUTE_OUTPUT=5_route_repair $(OPENROAD) flow/detail_route.tcl 2>&1 \
+		| tee $(LOGS)/5_route_repair.log | grep -E "^(route|tracks|flow):"
 	REPORT_STAGE=5_route_repair $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/5_route_repair_report.log | grep -E "^report:"
 
 # Fill, netlist and GDS
@@ -205,6 +228,16 @@ own-checks:
 	$(MAKE) -k xcheck utilization slvt scan-shift conformance
 own-checks-cases: $(FINAL)
 	scripts/check_cases.sh
+
+# Diagnoses: where the clock trunk leaves M6 and M7, and how much of the hold repair the tree's skew causes
+# The conformance check runs here only for its list of segments, which it writes whether it passes or not.
+trunk-diagnosis: $(FINAL)
+	CHECK_DATABASE=$(FINAL) CHECK_REPORT=build/checks/trunk_conformance.txt $(OPENROAD) scripts/conformance.tcl \
+		2>&1 | grep "^conformance" || true
+	CHECK_DATABASE=$(FINAL) CHECK_REPORT=build/checks/trunk_conformance.txt $(OPENROAD) scripts/trunk_diagnosis.tcl \
+		2>&1 | grep "^trunk_diagnosis"
+hold-skew: $(FLOW)/4_cts.odb
+	$(OPENROAD) scripts/hold_skew.tcl 2>&1 | grep "^hold_skew"
 
 # Sign-off runs
 early: $(PLACED)

@@ -1,6 +1,7 @@
 # Mannheim-BPU repair after routing
 source flow/load.tcl
 source flow/tracks.tcl
+source flow/clock_trunk.tcl
 read_stage 5_route
 set ::clock_tree_built 1
 read_constraints
@@ -50,9 +51,11 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Unroute every signal net
+# Unroute every signal net but the clock trunk
 # An ECO that kept the untouched wires had the detailed router route every net again over them, and it
-# ended its first pass with over a million violations.
+# ended its first pass with over a million violations. The trunk keeps its own route from the trunk
+# stage, so its cells must not change here.
+set trunk [trunk_nets clk]
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -60,20 +63,27 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
+foreach net $trunk {
+    if {[$net getWire] eq "NULL"} {
+        error "route: the repair changed clock trunk net [$net getName]"
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            error "route: the repair changed [$inst getName] on clock trunk net [$net getName]"
+        }
+    }
+}
 set unrouted 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && $net ni $trunk} {
         odb::dbWire_destroy [$net getWire]
         incr unrouted
     }
 }
-puts "route: $changed cells added, resized or moved, $unrouted nets unrouted"
+puts "route: $changed cells added, resized or moved, $unrouted nets unrouted, [llength $trunk] clock trunk nets kept"
 global_route -end_incremental
 
-# Route again with the reserved tracks blocked
-set obstructions [block_reserved_tracks]
-detailed_route -output_drc $reports_dir/5_route_repair_drc.rpt -droute_end_iter 64 -verbose 1
-foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-}
-save_stage 5_route_repair
+# Find the new cells' pin access for the detailed route, which runs in a session of its own
+pin_access
+save_stage 5_4_repaired

@@ -555,7 +555,9 @@ puts $handle "reserved_track_shapes: every routed wire, patch, via and special w
     The reserved tracks are the phase that the database's track grid leaves out, one in $reserved_every."
 puts $handle "trunk_segments_off_layers: wire segments longer than [um $landing] um on a layer other than\
     [join $clock_layers { and }], on clock nets that are not leaves. The clock network is traced from the clk\
-    port through buffers, inverters and clock gates, and a leaf net drives only clock pins of flops, gates and macros."
+    port through buffers, inverters and clock gates, and a leaf net drives only clock pins of flops, gates and macros.\
+    A via stack at a trunk pin is told from a segment by length: its pads and access jogs on M2 to M5 stay within\
+    [um $landing] um, so every longer segment is counted as routing."
 puts $handle "padding_lost: flops, clock gates and cells with $padded_min_pins or more signal pins that have another\
     cell less than one site ([um $site_width] um) away on either side in their row. Fill and macros are neither\
     padded cells nor neighbours."

@@ -1,4 +1,4 @@
-# Mannheim-BPU routing
+# Mannheim-BPU global routing
 source flow/load.tcl
 source flow/tracks.tcl
 read_stage 4_cts
@@ -29,13 +29,6 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
-# Block the reserved M6 and M7 tracks, then route in detail
-# Obstructions across the die upset the global router's estimates, so they are added only here.
-set obstructions [block_reserved_tracks]
-detailed_route -output_drc $reports_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Remove the obstructions, which the routed wires now respect
-foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-}
-save_stage 5_route
+# Find the pin access points, which place the clock trunk's via stacks
+pin_access
+save_stage 5_1_global_route
