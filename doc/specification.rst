@@ -517,8 +517,12 @@ Rule                            Implementation
 =============================== ==============================================
 Clock trunk on M6 and M7        The clock nets from the root to the last
                                 buffer level above the leaf flops are routed
-                                with M6 and M7 as their only layers. Leaf nets
-                                use any signal layer.
+                                with M6 and M7 as their only layers, apart
+                                from the via stacks at their pins. They are
+                                routed first and alone, between walls on M2
+                                to M5 at most 0.5 um apart, and held as
+                                special wiring while the other nets are
+                                routed. Leaf nets use any signal layer.
 Placement padding               One site on each side of every flop, clock
                                 gate and cell with five or more signal pins,
                                 set before every legalization.
@@ -532,7 +536,9 @@ Reserved tracks                 Every fourth track of the kit's M6 and M7
 
 The conformance report counts shapes in reserved tracks, trunk segments off
 M6 and M7, and padding lost in ECO placement on the routed database. Each
-count must be zero.
+count must be zero. A trunk wire on M2 to M5 of 0.5 um or less counts as
+part of a pin's via stack (its pads and access jogs), and a longer one as a
+segment.
 
 Clocking and timing budget
 --------------------------
