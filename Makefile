@@ -181,6 +181,23 @@ handoff: views
 	if [ $$status -ne 0 ]; then echo "handoff: FAIL conformance fails, see $(HANDOFF)/conformance.txt"; fi; \
 	exit $$status
 
+# Figures for chip integration, read from the final database or CHECK_DATABASE with the views' parasitics or
+# CHECK_SPEF, and the same script seen failing on bad inputs
+# A Tcl error stops openroad without a verdict, so the recipe adds the FAIL line then.
+.PHONY: integration-figures integration-figures-case
+integration-figures:
+	@mkdir -p $(LOGS); \
+	CHECK_DATABASE=$(or $(CHECK_DATABASE),$(FINAL)) CHECK_SPEF=$(CHECK_SPEF) $(OPENROAD) scripts/integration_figures.tcl \
+		> $(LOGS)/integration_figures.log 2>&1; \
+	status=$$?; \
+	grep "^integration:" $(LOGS)/integration_figures.log; \
+	if [ $$status -ne 0 ] && ! grep -q "^integration: FAIL" $(LOGS)/integration_figures.log; then \
+		echo "integration: FAIL openroad stopped ($$(grep -m1 -E '^(Error|\[ERROR)' $(LOGS)/integration_figures.log)), see $(LOGS)/integration_figures.log"; \
+	fi; \
+	exit $$status
+integration-figures-case:
+	scripts/integration_cases.sh
+
 # Timing report of a saved stage, such as make report STAGE=5_route
 STAGE ?= 3_place
 report:
