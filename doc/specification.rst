@@ -14,7 +14,7 @@ An update engine takes resolved blocks and configuration packets from the
 back end and read-modify-writes the tables between lookups.
 
 The block is one flat level, ``mannheim_bpu``, clocked by ``clk`` at 850 MHz
-(1.176 ns) at the slow corner, with nine single-port SRAM macros. Because
+(1.176 ns) at the slow corner, with N + 3 single-port SRAM macros (ten at ``NUM_TAGGED`` = 7). Because
 there is only one level, timing across a hierarchy does not apply, and the
 whole IR-drop limit of 3% belongs to this level. What is seen
 at the ports is specified in the interface document of this folder. This page
