@@ -214,8 +214,8 @@ proc wire_shapes {net} {
             set rule ""
             set previous ""
             if {$opcode == $odb::dbWireDecoder_JUNCTION} {
-                set point [$wire getCoord [$decoder getJunctionValue]]
-                set previous [list [$point x] [$point y] ""]
+                lassign [$wire getCoord [$decoder getJunctionValue]] x y
+                set previous [list $x $y ""]
             }
         } elseif {$opcode == $odb::dbWireDecoder_RULE} {
             set rule [$decoder getRule]
