@@ -9,10 +9,12 @@ set_propagated_clock [all_clocks]
 set_parasitics
 set block [ord::get_db_block]
 
-# Extract the routed wires and give them to both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_route.spef
+# Give both corners the parasitics that the routed stage's report extracted
+# Extraction in this session would order every wire again and drop the router's patches, and the clock
+# trunk keeps its wires from here on.
+if {![file exists $results_dir/5_route.spef] || [file mtime $results_dir/5_route.spef] < [file mtime $results_dir/5_route.odb]} {
+    error "route: no parasitics of 5_route, which its report writes"
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $results_dir/5_route.spef
 }
