@@ -343,6 +343,37 @@ proc routed_shapes {net} {
     return $shapes
 }
 
+# Cover the routed shapes of nets on the given layers with obstructions grown by a margin, and return them
+# The detailed router holds routed nets to the corner-to-corner spacing (20 nm on M2 and M3) but not
+# held special wiring, so a frozen trunk met 19 signal wires corner to corner. Grown by the margin, the
+# obstructions' plain spacing keeps those corners apart.
+proc guard_shapes {nets layers margin} {
+    set block [ord::get_db_block]
+    set obstructions {}
+    foreach net $nets {
+        foreach shape [routed_shapes $net] {
+            set boxes {}
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape kind via x y
+                foreach box [$via getBoxes] {
+                    lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            } else {
+                lappend boxes [lrange $shape 1 end]
+            }
+            foreach box $boxes {
+                lassign $box layer xmin ymin xmax ymax
+                if {[$layer getName] in $layers} {
+                    lappend obstructions [odb::dbObstruction_create $block $layer [expr {$xmin - $margin}] \
+                        [expr {$ymin - $margin}] [expr {$xmax + $margin}] [expr {$ymax + $margin}]]
+                }
+            }
+        }
+    }
+    return $obstructions
+}
+
 # Hold routed nets as they are through a detailed routing run, and return what release_nets needs
 # The router reads a special net only as its special wiring, so each wire is copied into special wiring
 # and the wire itself is detached, as the router drops the wires of special nets when it writes its

@@ -15,6 +15,10 @@ foreach net $trunk {
         error "route: clock trunk net [$net getName] is not routed"
     }
 }
+
+# Guard the trunk's shapes on M2 to M5 by 5 nm, then hold the trunk
+set guards [guard_shapes $trunk {M2 M3 M4 M5} 5]
+puts "route: [llength $guards] guards over the clock trunk's shapes on M2 to M5"
 set held [freeze_nets $trunk]
 puts "route: froze [llength $held] clock trunk nets"
 
@@ -26,7 +30,7 @@ set obstructions [block_reserved_tracks]
 detailed_route -output_drc $reports_dir/${output}_drc.rpt -droute_end_iter 64 -no_pin_access -verbose 1
 
 # Remove the obstructions, which the routed wires now respect
-foreach obstruction $obstructions {
+foreach obstruction [concat $obstructions $guards] {
     odb::dbObstruction_destroy $obstruction
 }
 release_nets $held
