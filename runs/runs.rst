@@ -70,3 +70,13 @@ the core area. A dash means the stage was not reached.
      - 0
      - 32,070
      - :doc:`route-n7-3`
+   * - trunk-1
+     - 7
+     - clock trunk route
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 32,070
+     - :doc:`trunk-1`
