@@ -86,9 +86,43 @@ violation. An opening of 0.75 um or more let the ICG's net run 0.59 um on
 M2, and one of 0.5 um kept every segment within the limit, so the flow uses
 0.5 um.
 
+Full route and repair with the trunk held
+-----------------------------------------
+
+The same checkout then routed the other nets with the trunk held as special
+wiring, on 6 threads, ran the repair stage and routed again. Three faults
+turned up, each fixed in the flow before ``route-n7-4``:
+
+- The repair stage's detailed route stopped at once, on a trunk wire with a
+  junction (``invalid command name "128349 5859"``): the database returns a
+  junction's coordinate as a list. The conformance check decoded wires the
+  same way and had the same fault.
+- The trunk wires of ``5_4_repaired`` had no patch rectangle left, where
+  those of ``5_route`` had them. The repair stage's extraction orders every
+  wire again and drops the router's patches; before, the stage removed every
+  signal wire after it, so nothing was lost. The stage now reads the SPEF
+  that the routed stage's report writes, and a shape-by-shape comparison
+  (KLayout regions, merged by net and layer) of the trunk before and after
+  the repair stage showed no other change.
+- Sign-off's routing check on the repaired, finished database failed with 19
+  corner-to-corner spacings (M2 5, M3 14) between signal wires and trunk
+  wires, and its DRC with 8 markers of M2.S.6 and M3.S.6 in the 73 windows
+  that it drew. The detailed router had reported none: it holds signals to
+  the 20 nm corner rule against routed nets, but not against the held
+  special wiring. Obstructions over the trunk's shapes on M2 to M5, grown
+  by 5 nm, now make the plain spacing keep the corners apart. With them the
+  detailed route ended with 2 markers of one signal wire against a guard at
+  (158.56, 100.06) um on M2, which go with the guards, and sign-off's
+  routing check passed on ``5_route`` (6 of 6 items). The stubborn marker
+  kept the router to its 64th pass, about 20 minutes more.
+
+The trunk count stayed 0 after the repair stage (``conformance: PASS
+reserved_tracks 0, trunk_off_layers 0, padding_lost 0`` on
+``5_route_repair``, before the guards).
+
 What is not covered here
 ------------------------
 
-The full route, the repair and the sign-off of this trunk are in
-``route-n7-4``. A walls pass that ends with violations that the mend pass
-cannot clear stops the flow; that did not happen on this tree.
+The sign-off of this trunk is in ``route-n7-4``. A walls pass that ends with
+violations that the mend pass cannot clear stops the flow; that did not
+happen on this tree.
