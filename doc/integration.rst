@@ -6,7 +6,8 @@ stage of each core. This page tells you how to place it, clock
 it, reset it, power it and connect it. The port behaviour is in the interface
 document and the internal rules in the specification.
 
-The figures on this page are those of run ``route-n7-3``. ``make
+The figures on this page are those of run ``route-n7-4`` (release 1.0, built
+from commit ``9401934``). ``make
 integration-figures`` reads them from the final database (or the one named by
 ``CHECK_DATABASE``) and prints each on a line that starts with
 ``integration:``. It stops with ``integration: FAIL`` when a figure can't be
@@ -24,7 +25,7 @@ Core       253.260 x 126.630       (2.160, 2.160)
 ========== ======================= ==================================
 
 The block is a 2:1 rectangle with its long side to the south. It holds
-33,524 placed standard cells (well taps and fill not counted) and 10 SRAM
+33,542 placed standard cells (well taps and fill not counted) and 10 SRAM
 macros.
 
 Pins
@@ -66,20 +67,20 @@ constraints' derates, with the extracted parasitics.
 ====== ========= ========== ========= =========== ================ ================
 Corner Min (ps)  Mean (ps)  Max (ps)  Skew (ps)   Flops (ps)       Macros (ps)
 ====== ========= ========== ========= =========== ================ ================
-SS     234.0     298.5      342.5     108.5       253.1 to 337.6   234.0 to 342.5
-FF     140.1     176.3      202.3     62.2        151.6 to 201.8   140.1 to 202.3
+SS     233.9     299.7      341.6     107.7       255.0 to 338.5   233.9 to 341.6
+FF     138.0     176.9      205.4     67.3        152.9 to 205.4   138.0 to 202.4
 ====== ========= ========== ========= =========== ================ ================
 
 Skew is the spread from the earliest to the latest clock pin. Over the flops
-alone it is 84.4 ps at SS and 50.3 ps at FF.
+alone it is 83.6 ps at SS and 52.5 ps at FF.
 
 Port timing
 -----------
 
 The budgets are counted from the mean clock arrival at the block's flops,
-which is 298.5 ps after ``clk`` at SS and 176.3 ps at FF. The constraints
+which is 299.7 ps after ``clk`` at SS and 177.0 ps at FF. The constraints
 take the flop nearest that mean as the reference
-(``u_update/entry[1].table_index[11]``, at 298.2 ps at SS and 176.4 ps at
+(``u_update/entry[1].table_tag[73]``, at 299.8 ps at SS and 177.1 ps at
 FF). An input delay is therefore the time from the clock edge at that flop to
 the data at the pin, and an output delay is the time that you need from the
 pin to the next such edge. If your tree gives the fetch unit's registers the
@@ -139,7 +140,7 @@ VSS    M8    horizontal 12     0.288      10.800
 ====== ===== ========== ====== ========== ==========
 
 The sign-off run of
-``route-n7-3`` gives 50.4 mW on the workload and a static IR drop of 1.29% of
+``route-n7-4`` gives 50.4 mW on the workload and a static IR drop of 1.27% of
 the supply, against the 3% that the specification allows the block. Both
 figures are estimates, because they rest on the macros' stated power
 (1.2 mW per 256x64, 2.0 mW per 256x128 and 1.6 mW for the 64x256) and
@@ -227,6 +228,5 @@ Estimates and unchecked items
   the layout.
 * Coupling between your wires on the reserved tracks and the block's M6 and
   M7 wiring, which includes the clock trunk, was not analysed.
-* The conformance report of ``route-n7-3`` fails on 280 clock trunk segments
-  on M2 to M5, so the block is not signed off. A run that removes them can
-  change the clock figures.
+* The conformance report of ``route-n7-4`` passes with all three counts at
+  zero (``runs/route-n7-4.conformance.txt``).

@@ -80,3 +80,13 @@ the core area. A dash means the stage was not reached.
      - \-
      - 32,070
      - :doc:`trunk-1`
+   * - route-n7-4
+     - 7
+     - GDS, sign-off, release 1.0
+     - 20.0
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 32,070
+     - :doc:`route-n7-4`
