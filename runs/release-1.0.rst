@@ -18,7 +18,22 @@ Both runs used a clean clone of ``9401934`` with an empty build folder.
    all passed. Make exited with 0. This is run ``route-n7-4``.
 #. ``signoff run signoff/mannheim_bpu.toml --release`` on the same build
    folder then applied the release bars and planted the seven own-check
-   faults. {{RELEASE}}
+   faults. It ended in ``SIGNOFF PASS`` (30 checks passed; frozen, antenna,
+   rebuilt and levels not applicable) in 11 minutes on 8 cores. Each of the
+   seven faults (three conformance cases, the SLVT swap, the extra flops of
+   the utilization check, the cut scan input and the unreset flag of the
+   four-state check) made its own check fail and the unchanged copy pass
+   (``faults 7 of 7 items passed``), and the record check found every main
+   figure within 2% of ``runs/signoff.csv`` (``record 18 of 18 items
+   passed``)::
+
+     PASS  faults       7 of 7 items passed, 89 s
+     PASS  record       18 of 18 items passed, 0 s
+     SIGNOFF PASS mannheim_bpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   The clone's ``signoff/pending`` still held the trunk row of
+   ``route-n7-3``, a key of the project's own that the command does not
+   judge; the file was emptied afterwards.
 
 ``make handoff`` then collected 17 files in ``build/handoff/`` with their
 manifest, and its conformance report passed with all three counts at zero.
