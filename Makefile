@@ -140,9 +140,15 @@ gds: $(FLOW)/6_final.gds
 # Hand-off views of the final database
 VIEWS := $(FLOW)/views
 VIEW_CORNERS := SS TT FF
-VIEWS_INPUTS := $(FLOW)/6_final.odb $(COMMON) flow/tracks.tcl flow/views.tcl constraints/func.sdc
+VIEW_MODES := func shift
+VIEWS_INPUTS := $(FLOW)/6_final.odb $(COMMON) flow/tracks.tcl flow/views.tcl flow/timing_view.tcl scripts/check_model.tcl \
+	constraints/func.sdc constraints/shift.sdc
+view_tag = $(if $(filter func,$(1)),$(2),$(1)_$(2))
+TIMING_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(VIEWS)/mannheim_bpu_$(call view_tag,$(mode),$(corner)).lib $(VIEWS)/mannheim_bpu_$(call view_tag,$(mode),$(corner))_early.lib))
+MODEL_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/model_check_$(mode)_$(corner).txt))
 VIEW_FILES := $(VIEWS)/mannheim_bpu.gds $(VIEWS)/mannheim_bpu.v $(VIEWS)/mannheim_bpu_pwr.v \
-	$(VIEWS)/mannheim_bpu.lef $(VIEWS)/mannheim_bpu_pins.txt $(VIEW_CORNERS:%=$(VIEWS)/mannheim_bpu_%.lib) \
+	$(VIEWS)/mannheim_bpu.lef $(VIEWS)/mannheim_bpu_pins.txt $(TIMING_VIEWS) $(MODEL_CHECKS) \
 	$(VIEWS)/mannheim_bpu.spef $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
 $(STAMPS)/views.hash: $(FLOW)/6_final.gds FORCE
 	$(call stamp,$(VIEWS_INPUTS))
@@ -150,9 +156,27 @@ $(VIEWS)/mannheim_bpu.lef $(VIEWS)/mannheim_bpu.spef $(VIEWS)/mannheim_bpu_pins.
 		$(STAMPS)/views.hash
 	VIEWS_DIR=$(VIEWS) VIEWS_DATABASE=$(FLOW)/6_final.odb $(OPENROAD) flow/views.tcl 2>&1 \
 		| tee $(LOGS)/6_views.log | grep -E "^views:"
-$(VIEWS)/mannheim_bpu_%.lib: $(STAMPS)/views.hash $(VIEWS)/mannheim_bpu.spef
-	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) VIEWS_DATABASE=$(FLOW)/6_final.odb $(OPENROAD) flow/views.tcl 2>&1 \
-		| tee $(LOGS)/6_views_$*.log | grep -E "^views:"
+
+# Timing views of each mode and corner, each timed flat first and then checked against that timing
+# VIEW_NO_DERATE=1 leaves the derates out of the views, which the check must then fail.
+define timing_view
+$(VIEWS)/timing_$(1)_$(2).txt: $(STAMPS)/views.hash $(VIEWS)/mannheim_bpu.spef
+	VIEW_STEP=flat VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS) VIEWS_DATABASE=$(FLOW)/6_final.odb \
+		$(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(LOGS)/6_views_flat_$(1)_$(2).log | grep -E "^views:"
+$(VIEWS)/mannheim_bpu_$(3).lib $(VIEWS)/mannheim_bpu_$(3)_early.lib &: $(VIEWS)/timing_$(1)_$(2).txt
+	VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS) VIEWS_DATABASE=$(FLOW)/6_final.odb \
+		$(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(LOGS)/6_views_$(1)_$(2).log | grep -E "^views:"
+$(VIEWS)/model_check_$(1)_$(2).txt: $(VIEWS)/mannheim_bpu_$(3).lib $(VIEWS)/mannheim_bpu_$(3)_early.lib
+	CHECK_VIEW=$(VIEWS)/mannheim_bpu_$(3).lib CHECK_EARLY_VIEW=$(VIEWS)/mannheim_bpu_$(3)_early.lib \
+		CHECK_FLAT=$(VIEWS)/timing_$(1)_$(2).txt CHECK_NETLIST=$(FLOW)/6_final.v CHECK_SDC=constraints/$(1).sdc \
+		CHECK_CORNER=$(2) CHECK_WORK=build/checks/model_$(1)_$(2) sta -no_init -exit scripts/check_model.tcl 2>&1 \
+		| grep "^check_model:" > $$@.part || true
+	@grep -E "arcs,|clk|PASS|FAIL" $$@.part | sed 's/^/$(1) /'
+	@if grep -q "^check_model: PASS" $$@.part; then mv $$@.part $$@; else echo "model check: FAIL $(1) $(2), see $$@.part"; exit 1; fi
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call timing_view,$(mode),$(corner),$(call view_tag,$(mode),$(corner))))))
+
 $(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
@@ -162,9 +186,29 @@ $(VIEWS)/mannheim_bpu.gds: $(FLOW)/6_final.gds
 $(VIEWS)/mannheim_bpu.v: $(FLOW)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $(FLOW)/6_final.v $@
-views: $(VIEW_FILES)
+# The views of the six modes and corners are built side by side.
+.PHONY: view-files
+view-files: $(VIEW_FILES)
+views: $(FLOW)/6_final.gds
+	$(MAKE) --no-print-directory -j 6 view-files
 	$(OPENROAD) -python scripts/check_views.py --database $(FLOW)/6_final.odb --views $(VIEWS) \
 		--corners "$(VIEW_CORNERS)" 2>&1 | tee $(LOGS)/6_views_check.log | grep "^check_views:"
+
+# The model check seen failing on views computed without the derates
+.PHONY: model-case
+model-case: $(VIEWS)/timing_func_SS.txt
+	@mkdir -p build/checks/model_case
+	cp $(VIEWS)/mannheim_bpu.spef $(VIEWS)/timing_func_SS.txt build/checks/model_case/
+	VIEW_NO_DERATE=1 VIEW_STEP=model VIEW_MODE=func VIEW_CORNER=SS VIEWS_DIR=build/checks/model_case \
+		VIEWS_DATABASE=$(FLOW)/6_final.odb $(OPENROAD) flow/timing_view.tcl 2>&1 | grep -E "^views:"
+	@CHECK_VIEW=build/checks/model_case/mannheim_bpu_SS.lib CHECK_EARLY_VIEW=build/checks/model_case/mannheim_bpu_SS_early.lib \
+		CHECK_FLAT=$(VIEWS)/timing_func_SS.txt CHECK_NETLIST=$(FLOW)/6_final.v CHECK_SDC=constraints/func.sdc \
+		CHECK_CORNER=SS CHECK_WORK=build/checks/model_case/work sta -no_init -exit scripts/check_model.tcl 2>&1 \
+		| grep "^check_model:" > build/checks/model_case/check.txt || true
+	@grep -E "arcs,|FAIL|PASS" build/checks/model_case/check.txt
+	@if grep -q "^check_model: FAIL" build/checks/model_case/check.txt; then \
+		echo "model-case: the view without derates failed as it must"; \
+	else echo "model-case: FAIL the view without derates was not caught"; exit 1; fi
 
 # The view check seen failing on damaged copies of the views
 .PHONY: views-case handoff

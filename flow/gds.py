@@ -58,5 +58,8 @@ for cell in merged.each_cell():
 if errors:
     print("gds: %d errors" % errors)
     sys.exit(1)
-merged.write(out_file)
+# Write without the library's time stamps, so that a rebuild gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print("gds: wrote %s" % out_file)

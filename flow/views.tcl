@@ -2,7 +2,6 @@
 source flow/load.tcl
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] && $::env(VIEWS_DIR) ne "" ? $::env(VIEWS_DIR) : "$results_dir/views"}]
 set database [expr {[info exists ::env(VIEWS_DATABASE)] && $::env(VIEWS_DATABASE) ne "" ? $::env(VIEWS_DATABASE) : "$results_dir/6_final.odb"}]
-set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 file mkdir $views_dir
 
 # Stop on a view that was not written
@@ -14,242 +13,151 @@ proc check_view {file} {
 }
 
 # Abstract and parasitics
-if {$corner eq ""} {
-    read_db $database
-    puts "views: read $database"
-
-    set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set die [$block getDieArea]
-    set dbu [$block getDbUnitsPerMicron]
-
-    # Add the straps of every supply layer to the supply pins
-    # The database holds the supply pins on M9 alone. The M8 straps that cross the block are added as
-    # pin shapes in this session only, so the chip's grid can connect on either layer. The stack pads
-    # on M8 stay obstruction.
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} || [llength [$net getBTerms]] != 1} {
-            continue
-        }
-        set bterm [lindex [$net getBTerms] 0]
-        set pinned {}
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                lappend pinned [[$box getTechLayer] getName]
-            }
-        }
-        foreach name $supply_layers {
-            if {$name in $pinned} {
-                continue
-            }
-            set layer [$tech findLayer $name]
-            set bpin [odb::dbBPin_create $bterm]
-            set straps 0
-            foreach swire [$net getSWires] {
-                foreach box [$swire getWires] {
-                    if {![$box isVia] && [$box getTechLayer] eq $layer && max([$box getDX], [$box getDY]) > [$die dx] / 2} {
-                        odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-                        incr straps
-                    }
-                }
-            }
-            if {$straps == 0} {
-                error "views: [$net getName] has no $name strap across the block"
-            }
-            $bpin setPlacementStatus FIRM
-            puts "views: [$net getName] pin takes $straps $name straps"
-        }
-    }
-
-    # Write the abstract
-    write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
-    set file [open $views_dir/$design_name.lef]
-    set abstract [read $file]
-    close $file
-
-    # State the origin, which the abstract leaves out
-    set origin_line [format "ORIGIN %.3f %.3f ;" [expr {(0 - [$die xMin]) / double($dbu)}] [expr {(0 - [$die yMin]) / double($dbu)}]]
-    if {![regsub {\n( +)SIZE } $abstract "\n\\1$origin_line\n\\1SIZE " abstract]} {
-        error "views: the abstract has no SIZE line"
-    }
-
-    # Open the reserved M6 and M7 tracks in the abstract
-    # The bloated obstruction covers each layer whole, which would keep the core off the tracks that the
-    # block leaves free for it. The obstruction is split into strips that end at the facing edges of the
-    # wires beside each reserved track, so a wire on that track keeps the spacing that the block's router kept.
-    source flow/tracks.tcl
-    set number {(-?[0-9.]+)}
-    foreach name $reserved_layers {
-        if {![regexp "\n( +)LAYER $name ;\n( +)RECT +$number +$number +$number +$number ;\n" $abstract whole indent rect_indent xmin ymin xmax ymax]} {
-            error "views: the abstract has no single $name obstruction to split"
-        }
-        set layer [[ord::get_db_tech] findLayer $name]
-        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-        lassign [reserved_pattern $name] origin count step
-        set reach [expr {$step / $reserved_every - [$layer getWidth] / 2}]
-        set start [expr {round(($horizontal ? $ymin : $xmin) * $dbu)}]
-        set end [expr {round(($horizontal ? $ymax : $xmax) * $dbu)}]
-        set strips "\n${indent}LAYER $name ;\n"
-        set cuts 0
-        for {set index 0} {$index <= $count} {incr index} {
-            set track [expr {$origin + $index * $step}]
-            if {$index < $count && ($track - $reach <= $start || $track + $reach >= $end)} {
-                continue
-            }
-            set stop [expr {$index < $count ? $track - $reach : $end}]
-            set from [format %.3f [expr {$start / double($dbu)}]]
-            set to [format %.3f [expr {$stop / double($dbu)}]]
-            append strips $rect_indent [expr {$horizontal ? "RECT  $xmin $from $xmax $to ;" : "RECT  $from $ymin $to $ymax ;"}] "\n"
-            set start [expr {$track + $reach}]
-            incr cuts
-        }
-        set abstract [string map [list $whole $strips] $abstract]
-        puts "views: $name obstruction opened at [expr {$cuts - 1}] reserved tracks"
-    }
-    set file [open $views_dir/$design_name.lef w]
-    puts -nonewline $file $abstract
-    close $file
-    check_view $views_dir/$design_name.lef
-
-    # List the signal pins west to east
-    set pins {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-                    [$bterm getName] [string tolower [$bterm getIoType]] [$box getTechLayer] $box]
-            }
-        }
-    }
-    set file [open $views_dir/${design_name}_pins.txt w]
-    puts $file "# Signal pins of $design_name from $database, west to east, centres in um"
-    puts $file [format "%-5s %-22s %-6s %-6s %-5s %10s %8s %6s" order port dir layer edge x y track]
-    set order 0
-    foreach pin [lsort -integer -index 0 $pins] {
-        lassign $pin x y name direction layer box
-        set edge ""
-        foreach {side low high} [list south [$box yMin] [$die yMin] north [$die yMax] [$box yMax] \
-                west [$box xMin] [$die xMin] east [$die xMax] [$box xMax]] {
-            if {$low == $high} {
-                set edge $side
-            }
-        }
-        set grid [$block findTrackGrid $layer]
-        set track -
-        if {$grid ne "NULL"} {
-            set centre [expr {[$layer getDirection] eq "VERTICAL" ? $x : $y}]
-            set tracks [expr {[$layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
-            set index [lsearch -exact -integer $tracks $centre]
-            if {$index >= 0} {
-                set track $index
-            }
-        }
-        puts $file [format "%-5d %-22s %-6s %-6s %-5s %10.3f %8.3f %6s" [incr order] $name $direction \
-            [$layer getName] [expr {$edge eq "" ? "-" : $edge}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $track]
-    }
-    close $file
-    check_view $views_dir/${design_name}_pins.txt
-
-    # Write the netlist with supply pins
-    # Well taps and fill are left out as in the final netlist.
-    write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER*} $views_dir/${design_name}_pwr.v
-    check_view $views_dir/${design_name}_pwr.v
-
-    # Extract and write the parasitics
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $views_dir/$design_name.spef
-    check_view $views_dir/$design_name.spef
-    exit
-}
-
-# Read the corner's Liberty alone
-# With the slow corner loaded as well, write_timing_model gives the fast view the slow clock-to-output
-# delays, which would hide hold misses at the top level. Each corner therefore has a session of its own.
-set corner_names {SS slow FF fast TT typical}
-if {![dict exists $corner_names $corner]} {
-    error "views: VIEW_CORNER must be one of [dict keys $corner_names], not '$corner'"
-}
-suppress_message STA 1212
-define_corners [dict get $corner_names $corner]
-if {$corner eq "TT"} {
-    set libs [concat [kit_libs L TT] [kit_libs SL TT]]
-} else {
-    set libs [dict get $corner_libs [dict get $corner_names $corner]]
-}
-foreach lib [concat $libs $macro_libs] {
-    read_liberty $lib
-}
 read_db $database
-puts "views: read $database at $corner"
+puts "views: read $database"
 
-# Read the functional constraints without the fetch unit's driver and loads
-# write_timing_model counts them into every arc and pin capacitance, so the set_driving_cell and
-# set_load lines are dropped from a copy made here. The user applies their own to the Liberty pins.
-set file [open constraints/func.sdc]
-set constraints [read $file]
-close $file
-set dropped [regsub -all -line {^\s*(set_driving_cell|set_load)\s.*$} $constraints {} constraints]
-if {$dropped == 0} {
-    error "views: constraints/func.sdc has no set_driving_cell or set_load line to drop"
-}
-set model_sdc $views_dir/func_model_$corner.sdc
-set file [open $model_sdc w]
-puts -nonewline $file $constraints
-close $file
-set ::clock_tree_built 1
-tee -quiet -variable messages [list read_sdc $model_sdc]
-if {[regexp {\[(WARNING|ERROR) [^\n]*} $messages line]} {
-    error "views: $model_sdc: $line"
-}
-set_propagated_clock [all_clocks]
-puts "views: read constraints/func.sdc without its $dropped port driver and load lines"
-
-# Read the parasitics
-read_spef $views_dir/$design_name.spef
-
-# Write the timing view
-set liberty $views_dir/${design_name}_$corner.lib
-write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $liberty
-set file [open $liberty]
-set model [read $file]
-close $file
-
-# Give the footprint as the area
-# write_timing_model sums the areas of the instances. The block takes its whole outline at the top level.
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-set footprint [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
-if {![regexp -line {^(\s*)area\s*:\s*([0-9.eE+-]+)\s*;?\s*$} $model line indent instance_area]} {
-    error "views: $liberty has no area line"
+
+# Add the straps of every supply layer to the supply pins
+# The database holds the supply pins on M9 alone. The M8 straps that cross the block are added as
+# pin shapes in this session only, so the chip's grid can connect on either layer. The stack pads
+# on M8 stay obstruction.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} || [llength [$net getBTerms]] != 1} {
+        continue
+    }
+    set bterm [lindex [$net getBTerms] 0]
+    set pinned {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend pinned [[$box getTechLayer] getName]
+        }
+    }
+    foreach name $supply_layers {
+        if {$name in $pinned} {
+            continue
+        }
+        set layer [$tech findLayer $name]
+        set bpin [odb::dbBPin_create $bterm]
+        set straps 0
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $layer && max([$box getDX], [$box getDY]) > [$die dx] / 2} {
+                    odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    incr straps
+                }
+            }
+        }
+        if {$straps == 0} {
+            error "views: [$net getName] has no $name strap across the block"
+        }
+        $bpin setPlacementStatus FIRM
+        puts "views: [$net getName] pin takes $straps $name straps"
+    }
 }
 
-# Add the leakage at this corner
-# write_timing_model leaves it out. The power analysis of this session gives it, with the SRAM
-# macros' leakage taken from their typical view.
-set power [sta::design_power [lindex [sta::scenes] 0]]
-if {[llength $power] < 4 || ![string is double -strict [lindex $power 2]]} {
-    error "views: no leakage from the power analysis ($power)"
-}
-set leakage_units [regexp -inline {leakage_power_unit\s*:\s*1(p|n|u|m)W} $model]
-if {$leakage_units eq ""} {
-    error "views: $liberty has no leakage_power_unit of 1 pW, nW, uW or mW"
-}
-set scale [dict get {p 1e12 n 1e9 u 1e6 m 1e3} [lindex $leakage_units 1]]
-set leakage [format %.3f [expr {[lindex $power 2] * $scale}]]
-set model [string map [list $line "${indent}area : $footprint ;\n${indent}cell_leakage_power : $leakage ;"] $model]
-
-# Say where the view comes from in the library comment
-set note "$design_name at $corner from [file tail $database]. The SRAM macros have a typical timing view only, so paths through them are estimates."
-if {![regsub {comment\s*:\s*"[^"]*"\s*;} $model "comment : \"$note\" ;" model]} {
-    error "views: $liberty has no comment line"
-}
-set file [open $liberty w]
-puts -nonewline $file $model
+# Write the abstract
+write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
+set file [open $views_dir/$design_name.lef]
+set abstract [read $file]
 close $file
-puts "views: $corner area $footprint um2 (instances $instance_area um2), leakage $leakage [lindex $leakage_units 1]W"
-check_view $liberty
+
+# State the origin, which the abstract leaves out
+set origin_line [format "ORIGIN %.3f %.3f ;" [expr {(0 - [$die xMin]) / double($dbu)}] [expr {(0 - [$die yMin]) / double($dbu)}]]
+if {![regsub {\n( +)SIZE } $abstract "\n\\1$origin_line\n\\1SIZE " abstract]} {
+    error "views: the abstract has no SIZE line"
+}
+
+# Open the reserved M6 and M7 tracks in the abstract
+# The bloated obstruction covers each layer whole, which would keep the core off the tracks that the
+# block leaves free for it. The obstruction is split into strips that end at the facing edges of the
+# wires beside each reserved track, so a wire on that track keeps the spacing that the block's router kept.
+source flow/tracks.tcl
+set number {(-?[0-9.]+)}
+foreach name $reserved_layers {
+    if {![regexp "\n( +)LAYER $name ;\n( +)RECT +$number +$number +$number +$number ;\n" $abstract whole indent rect_indent xmin ymin xmax ymax]} {
+        error "views: the abstract has no single $name obstruction to split"
+    }
+    set layer [[ord::get_db_tech] findLayer $name]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    lassign [reserved_pattern $name] origin count step
+    set reach [expr {$step / $reserved_every - [$layer getWidth] / 2}]
+    set start [expr {round(($horizontal ? $ymin : $xmin) * $dbu)}]
+    set end [expr {round(($horizontal ? $ymax : $xmax) * $dbu)}]
+    set strips "\n${indent}LAYER $name ;\n"
+    set cuts 0
+    for {set index 0} {$index <= $count} {incr index} {
+        set track [expr {$origin + $index * $step}]
+        if {$index < $count && ($track - $reach <= $start || $track + $reach >= $end)} {
+            continue
+        }
+        set stop [expr {$index < $count ? $track - $reach : $end}]
+        set from [format %.3f [expr {$start / double($dbu)}]]
+        set to [format %.3f [expr {$stop / double($dbu)}]]
+        append strips $rect_indent [expr {$horizontal ? "RECT  $xmin $from $xmax $to ;" : "RECT  $from $ymin $to $ymax ;"}] "\n"
+        set start [expr {$track + $reach}]
+        incr cuts
+    }
+    set abstract [string map [list $whole $strips] $abstract]
+    puts "views: $name obstruction opened at [expr {$cuts - 1}] reserved tracks"
+}
+set file [open $views_dir/$design_name.lef w]
+puts -nonewline $file $abstract
+close $file
+check_view $views_dir/$design_name.lef
+
+# List the signal pins west to east
+set pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                [$bterm getName] [string tolower [$bterm getIoType]] [$box getTechLayer] $box]
+        }
+    }
+}
+set file [open $views_dir/${design_name}_pins.txt w]
+puts $file "# Signal pins of $design_name from $database, west to east, centres in um"
+puts $file [format "%-5s %-22s %-6s %-6s %-5s %10s %8s %6s" order port dir layer edge x y track]
+set order 0
+foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin x y name direction layer box
+    set edge ""
+    foreach {side low high} [list south [$box yMin] [$die yMin] north [$die yMax] [$box yMax] \
+            west [$box xMin] [$die xMin] east [$die xMax] [$box xMax]] {
+        if {$low == $high} {
+            set edge $side
+        }
+    }
+    set grid [$block findTrackGrid $layer]
+    set track -
+    if {$grid ne "NULL"} {
+        set centre [expr {[$layer getDirection] eq "VERTICAL" ? $x : $y}]
+        set tracks [expr {[$layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
+        set index [lsearch -exact -integer $tracks $centre]
+        if {$index >= 0} {
+            set track $index
+        }
+    }
+    puts $file [format "%-5d %-22s %-6s %-6s %-5s %10.3f %8.3f %6s" [incr order] $name $direction \
+        [$layer getName] [expr {$edge eq "" ? "-" : $edge}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $track]
+}
+close $file
+check_view $views_dir/${design_name}_pins.txt
+
+# Write the netlist with supply pins
+# Well taps and fill are left out as in the final netlist.
+write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER*} $views_dir/${design_name}_pwr.v
+check_view $views_dir/${design_name}_pwr.v
+
+# Extract and write the parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/$design_name.spef
+check_view $views_dir/$design_name.spef

@@ -289,6 +289,9 @@ def parse_liberty(text):
     for key in ("area", "cell_leakage_power"):
         match = re.search(rf"^\s*{key}\s*:\s*([-0-9.eE+]+)\s*;", text, re.M)
         cell[key] = float(match.group(1)) if match else None
+    cell["pg_pins"] = {match.group(1): match.group(2) for match in re.finditer(
+        r'pg_pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^}]*?pg_type\s*:\s*(\w+)', text)}
+    cell["voltages"] = set(re.findall(r"voltage_map\s*\(\s*(\w+)\s*,", text))
     cell["pins"] = {}
     starts = [match for match in re.finditer(r'^\s*(pin|bus)\s*\(\s*"?([^")]+?)"?\s*\)\s*\{', text, re.M)]
     for index, match in enumerate(starts):
@@ -315,6 +318,7 @@ def check_liberty(design, paths):
     arcless = {}
     for corner, path in paths.items():
         view = f"Liberty {corner}"
+        mode = "shift" if corner.startswith("shift_") else "func"
         text = read_text(view, path)
         if text is None:
             continue
@@ -325,7 +329,14 @@ def check_liberty(design, paths):
         if cell["library"] != f"{design.name}_{corner}" or cell["name"] != design.name:
             problem(view, f"library {cell['library']} cell {cell['name']}, expected {design.name}_{corner} and {design.name}")
         pins = cell["pins"]
-        missing = set(design.ports) - set(pins)
+        for name in design.supply_ports:
+            kind = design.ports[name][1]
+            expected = "primary_power" if kind == "POWER" else "primary_ground"
+            if cell["pg_pins"].get(name) != expected or name not in cell["voltages"]:
+                problem(view, f"{name} is no {expected} pin with a voltage map")
+            if name in pins:
+                problem(view, f"{name} is a signal pin")
+        missing = set(design.signal_ports) - set(pins)
         if missing:
             problem(view, f"{len(pins)} pins for {len(design.ports)} ports, none for {short_list(missing)}")
         clocks = [name for name, pin in pins.items() if pin["clock"]]
@@ -365,20 +376,21 @@ def check_liberty(design, paths):
             problem(view, f"area {cell['area']} is not the footprint {footprint:.3f} um2")
         if not cell["cell_leakage_power"] or cell["cell_leakage_power"] <= 0:
             problem(view, "no leakage")
-        arcless[corner] = {name for name in design.signal_ports & set(pins)
+        arcless.setdefault(mode, {})[corner] = {name for name in design.signal_ports & set(pins)
                            if not pins[name]["arcs"] and name not in clocks}
         say(f"Liberty {os.path.basename(path)}: {len(pins)} pins, clock {', '.join(clocks)} "
             f"{', '.join(str(pins[name]['capacitance']) for name in clocks)} fF, {kinds['setup_rising']} setup, "
             f"{kinds['hold_rising']} hold, {kinds['rising_edge']} clock-to-output arcs, "
-            f"{len(arcless[corner])} signal pins without arcs, area {cell['area']} um2, "
+            f"{len(arcless[mode][corner])} signal pins without arcs, area {cell['area']} um2, "
             f"leakage {cell['cell_leakage_power']} (unit {cell['leakage_unit']}) ({megabytes(path)})")
-    if len(set(frozenset(names) for names in arcless.values())) > 1:
-        problem("Liberty", "the corners differ in which pins have arcs")
-    elif arcless:
-        names = next(iter(arcless.values()))
-        buses = Counter(re.sub(r"\[\d+\]$", "", name) for name in names)
-        say("Liberty pins without arcs: " + ", ".join(f"{bus} ({count})" if count > 1 else bus
-                                                       for bus, count in sorted(buses.items())))
+    for mode, views in arcless.items():
+        if len(set(frozenset(names) for names in views.values())) > 1:
+            problem("Liberty", f"the {mode} views differ in which pins have arcs")
+        else:
+            names = next(iter(views.values()))
+            buses = Counter(re.sub(r"\[\d+\]$", "", name) for name in names)
+            say(f"Liberty {mode} pins without arcs: " + ", ".join(f"{bus} ({count})" if count > 1 else bus
+                                                                   for bus, count in sorted(buses.items())))
 
     # Read the files with OpenSTA
     existing = [path for path in paths.values() if os.path.isfile(path) and os.path.getsize(path)]
@@ -394,6 +406,19 @@ def check_liberty(design, paths):
             problem("Liberty", f"OpenSTA cannot read the views: {(errors or ['exit ' + str(result.returncode)])[0]}")
         else:
             say(f"Liberty {len(existing)} files read by OpenSTA")
+
+
+def check_model_report(path, mode, corner):
+    view = f"model check {mode} {corner}"
+    text = read_text(view, path)
+    if text is None:
+        return
+    verdicts = re.findall(r"^check_model: (PASS|FAIL)\b.*$", text, re.M)
+    if verdicts != ["PASS"]:
+        problem(view, f"{path} ends without a single PASS ({', '.join(verdicts) or 'no verdict'})")
+        return
+    arcs = re.findall(r"^check_model: \w+ +(\w+) +(\d+) arcs, worst optimism +([-0-9.]+) ps", text, re.M)
+    say(f"{view}: " + ", ".join(f"{kind} {count} arcs, worst optimism {worst} ps" for kind, count, worst in arcs))
 
 
 def check_spef(design, path):
@@ -541,7 +566,12 @@ def main():
     lef_pins = check_lef(design, f"{views}/{name}.lef", pin_layer, flow_setting("supply_layers"),
                          flow_setting("reserved_layers"))
     check_pin_table(design, f"{views}/{name}_pins.txt", lef_pins)
-    check_liberty(design, {corner: f"{views}/{name}_{corner}.lib" for corner in arguments.corners.split()})
+    labels = [f"{prefix}{corner}{suffix}" for prefix in ("", "shift_") for corner in arguments.corners.split()
+              for suffix in ("", "_early")]
+    check_liberty(design, {label: f"{views}/{name}_{label}.lib" for label in labels})
+    for mode in ("func", "shift"):
+        for corner in arguments.corners.split():
+            check_model_report(f"{views}/model_check_{mode}_{corner}.txt", mode, corner)
     check_spef(design, f"{views}/{name}.spef")
     check_netlist(design, f"{views}/{name}.v", "netlist", False)
     check_netlist(design, f"{views}/{name}_pwr.v", "netlist with supplies", True)

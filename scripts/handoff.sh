@@ -31,8 +31,12 @@ files=(
     "pin_order.cfg|pin order file of the flow, west to east (committed)"
 )
 for corner in $corners; do
-    files+=("${design}_$corner.lib|timing view at $corner, functional mode, with the clock tree and extracted parasitics")
-    files+=("func_model_$corner.sdc|functional constraints without the port driver and load, as the $corner timing view was computed")
+    files+=("${design}_$corner.lib|timing view at $corner, functional mode, late (maximum library), with the derates")
+    files+=("${design}_${corner}_early.lib|timing view at $corner, functional mode, early (minimum library), with the derates")
+    files+=("${design}_shift_$corner.lib|timing view at $corner, scan shift mode, late (maximum library), with the derates")
+    files+=("${design}_shift_${corner}_early.lib|timing view at $corner, scan shift mode, early (minimum library), with the derates")
+    files+=("model_check_func_$corner.txt|check of the $corner functional views against the flat timing")
+    files+=("model_check_shift_$corner.txt|check of the $corner scan shift views against the flat timing")
 done
 files+=(
     "$design.spef|parasitics extracted once with the kit's rules, for every corner"
@@ -73,9 +77,9 @@ written=$(date -r "$database" '+%Y-%m-%d %H:%M:%S')
     echo "View check (make views):"
     grep "^check_views:" build/flow/logs/6_views_check.log | sed 's/^check_views: /  /'
     echo
-    echo "The SRAM macros have a typical timing view only. Every timing view uses it at its corner"
-    echo "without a derate, so paths through the macros are estimates. VDD and VSS are plain input"
-    echo "pins in the timing views. The GDS holds the SRAM macros as references to empty cells,"
+    echo "The SRAM macros have a typical timing view only, which the timing views use at every corner"
+    echo "under the constraints' 10% derate, so paths through the macros are estimates. Read each"
+    echo "corner's late view as the maximum and its early view as the minimum library. The GDS holds the SRAM macros as references to empty cells,"
     echo "because the kit has no layout of them. The pin order and the constraints are committed"
     echo "files, the other files were built from the database above."
 } > "$out/MANIFEST.txt"

@@ -354,4 +354,33 @@ foreach {corner name} $corner_names {
         [ps [dict get $sinks $reference $corner]]]
 }
 
+# Insertion delay from the clk pin, as the timing views give it
+# The views' step writes these figures with the views, and each must match its view's clock tree path.
+set views_dir [file dirname $spef]
+foreach corner {SS TT FF} {
+    set figures $views_dir/insertion_func_$corner.txt
+    set view $views_dir/${design_name}_$corner.lib
+    if {![file exists $figures] || ![file exists $view]} {
+        fail "no $figures or $view (make views)"
+    }
+    set file [open $figures]
+    set line [lsearch -inline -regexp [split [read $file] \n] {^insertion }]
+    close $file
+    if {[llength $line] != 7} {
+        fail "$figures has no insertion line"
+    }
+    lassign [lrange $line 2 end] earliest low mean high latest
+    set file [open $view]
+    set text [read $file]
+    close $file
+    foreach {side expected} [list min $earliest max $latest] {
+        if {![regexp "timing_type : ${side}_clock_tree_path ;\\s*timing_sense : positive_unate ;\\s*cell_rise \\(scalar\\) \\{\\s*values \\(\"(\[0-9.-\]+)\"\\)" \
+                $text -> value] || abs($value - $expected) > 0.01} {
+            fail "$view gives no ${side}_clock_tree_path of $expected ps for a rising clk"
+        }
+    }
+    say [format "clock %s from the clk pin: earliest %.1f, midpoint min %.1f mean %.1f max %.1f, latest %.1f ps, as in %s" \
+        $corner $earliest $low $mean $high $latest [file tail $view]]
+}
+
 say "PASS every figure read from $database"
