@@ -59,20 +59,28 @@ Clock
 ``clk`` is the only clock. In functional mode its period is 1,176 ps
 (850 MHz). Hold ``test_mode`` and ``scan_en`` low in functional mode.
 
-Your clock tree must balance the block's insertion delay, the time from
-``clk`` to the clock pins of the block's 4,336 flops and 10 macros. Each
-arrival below is taken midway between the early and late arrival under the
-constraints' derates, with the extracted parasitics.
+Your clock tree must balance the block's insertion delay, the time from the
+``clk`` pin to the clock pins of the block's 4,336 flops and 10 macros. The
+table gives it as a timer computes it from the timing views, with your driver
+ahead of the pin. Earliest is the earliest clock pin at the early derate and
+latest the latest at the late derate, each moved to cover the block's flat
+timing (see Views). They are the views' ``min_clock_tree_path`` and
+``max_clock_tree_path`` for a rising ``clk``. The midpoint of a clock pin lies
+halfway between its early and late arrival. Balance against the mean.
 
-====== ========= ========== ========= =========== ================ ================
-Corner Min (ps)  Mean (ps)  Max (ps)  Skew (ps)   Flops (ps)       Macros (ps)
-====== ========= ========== ========= =========== ================ ================
-SS     233.9     299.7      341.6     107.7       255.0 to 338.5   233.9 to 341.6
-FF     138.0     176.9      205.4     67.3        152.9 to 205.4   138.0 to 202.4
-====== ========= ========== ========= =========== ================ ================
+====== ============= ============ ============ ============ ============
+Corner Earliest (ps) Midpoint,    Midpoint,    Midpoint,    Latest (ps)
+                     min (ps)     mean (ps)    max (ps)
+====== ============= ============ ============ ============ ============
+SS     171.9         184.0        250.8        291.6        319.1
+TT     127.8         136.7        186.5        220.2        243.0
+FF     103.7         110.8        150.8        183.6        203.1
+====== ============= ============ ============ ============ ============
 
-Skew is the spread from the earliest to the latest clock pin. Over the flops
-alone it is 83.6 ps at SS and 52.5 ps at FF.
+With the constraints' driver (``BUFx2_ASAP7_75t_L``) on ``clk``, the
+midpoints counted from the clock source run from 233.9 to 341.6 ps at SS and
+from 138.0 to 205.4 ps at FF, and their spread over the flops alone is
+83.6 ps at SS and 52.5 ps at FF.
 
 Port timing
 -----------
@@ -176,37 +184,90 @@ is rebuilt from the final database by ``make views`` in
 ========================= ====================================================
 File                      View
 ========================= ====================================================
-``mannheim_bpu.gds``      layout, the flow's final GDS
+``mannheim_bpu.gds``      layout, the flow's final GDS, without time stamps
 ``mannheim_bpu.v``        netlist without supply pins
 ``mannheim_bpu_pwr.v``    netlist with ``VDD`` and ``VSS``, for LVS
 ``mannheim_bpu.lef``      abstract
 ``mannheim_bpu_pins.txt`` signal pins west to east, with layer, centre and
                           track
-``mannheim_bpu_SS.lib``   timing at SS, and likewise ``_TT`` and ``_FF``
+``mannheim_bpu_SS.lib``   functional timing at SS, late (maximum library)
+``mannheim_bpu_SS_early`` functional timing at SS, early (minimum library)
+``.lib``
+``mannheim_bpu_shift_SS`` scan shift timing at SS, late and early
+``.lib``, ``_early.lib``
+``model_check_func_SS``   check of the SS functional views against the flat
+``.txt``                  timing, and likewise for scan shift
 ``mannheim_bpu.spef``     parasitics
 ``func.sdc``,             functional and scan shift constraints
 ``shift.sdc``
-``func_model_SS.sdc``     the functional constraints that the SS timing view
-                          was computed with, and likewise for TT and FF
 ``pin_order.cfg``         the flow's pin order file
 ``conformance.txt``       conformance report of the database
 ========================= ====================================================
 
-Well taps and fill cells are left out of both netlists. The GDS holds the
-SRAM macros as references to empty cells, because the kit has no layout of
-them, so you merge their layout at the chip level.
+Every timing view and check is given for SS, TT and FF. Well taps and fill
+cells are left out of both netlists. The GDS holds the SRAM macros as
+references to empty cells, because the kit has no layout of them, so you
+merge their layout at the chip level.
 
-Each timing view models the block in functional mode at one corner, with its
-clock tree and the extracted parasitics. Every arc is related to ``clk``:
-setup and hold at the inputs, clock-to-output at the outputs, and the clock
-tree's insertion delay at ``clk``, which also carries its pin capacitance.
-The area is the block's outline, and the leakage is that of the power
-analysis at the corner. The view is computed from a copy of the functional
-constraints without the fetch unit's driver and loads, so you apply your own
-to its pins. ``scan_en``, ``test_mode`` and the unread inputs have no arcs,
-and ``VDD`` and ``VSS`` appear as plain input pins. The on-chip variation
-derates of the constraints are not in the views. The parasitics are
-extracted once with the kit's rules and serve every corner.
+Timing views
+~~~~~~~~~~~~
+
+Each corner has a late and an early view of each mode, which you read as the
+maximum and the minimum library (``read_liberty -max`` and ``-min`` in
+OpenSTA). Every arc is related to ``clk`` and counts from the block's pins:
+setup and hold at the inputs, clock-to-output over a table of output loads
+(1 to 100 fF) at the outputs, and the clock tree's insertion delay at
+``clk``. The late view holds the slowest clock-to-output delays and the early
+view the fastest. The two differ in nothing else. The area is the block's
+outline, the leakage is that of the power analysis at the corner, and
+``VDD`` and ``VSS`` are supply pins with the corner's voltage.
+
+The views carry the constraints' on-chip variation derates (5% on cells and
+wires, 10% on the SRAM macros): setup arcs and the late delays are computed
+with late data and early clock paths, hold arcs and the early delays the
+other way round. Do not derate the block again at the top level. Each input
+was characterized at the slew that the constraints' driver gives it, and each
+pin carries the early and late capacitance range of what it drives.
+
+A timer sees the ``clk`` pin as a lumped load, while the block's own net
+behind it is a distributed wire that reaches the two first clock buffers at
+slightly different times. Each view's clock-related arcs therefore carry a
+margin, which moves the early arrival of every clock pin to no later and the
+late arrival to no earlier than the flat timing gives. It is at most 6.6 ps
+late and below 1 ps early.
+
+``make views`` times each mode and corner twice: once flat (final netlist with
+the extracted parasitics and its constraints, driver and load) and once as its
+views in a wrapper under the same port constraints, driver and load, with the
+budgets moved from the reference register's clock arrival to the clock edge.
+It compares every port arc (input setup and hold, maximum and minimum
+clock-to-output, for each edge of the data) and fails when a view's arc is more
+optimistic than the flat timing by more than 1 ps, when a flat arc has no
+counterpart or a view arc has none in the flat timing, or when the views'
+insertion delay is earlier (or later) than the flat timing's earliest (or
+latest) clock pin by more than 1 ps. ``make model-case`` computes the SS
+functional views without the derates and shows the check failing on them.
+
+===== ===== ================================ ================================
+Mode  Arcs  Worst optimism (ps)              Worst pessimism (ps)
+===== ===== ================================ ================================
+func  920   0.06 (hold, ``req_addr[29]``)    5.97 (hold, ``req_flush_tag[4]``)
+shift 84    none (every arc pessimistic)     5.95 (late, ``tage_redirect``)
+===== ===== ================================ ================================
+
+The figures are the worst over the three corners, from ``make views`` on the
+database of ``route-n7-4``. In scan shift mode (``test_mode`` and ``scan_en``
+high, period 10,000 ps) the views carry every port arc that the flat timing
+of the shift constraints reaches, which is 14 inputs and 7 outputs. That
+timing reaches only one of the eight ``scan_in`` ports and no ``scan_out``
+port. The path from ``scan_in[3]`` ends unconstrained at the ``SI`` pin of
+the first scan flop of its chain, where the timer keeps no setup or hold check
+under the shift mode's case analysis, so the shift views give no arcs for
+the scan ports. Time the chains' ports from the shift constraints'
+budgets (4,000 ps from the mean clock arrival) until the shift timing reaches
+them. ``scan_en``, ``test_mode`` and the unread inputs have no
+arcs in the functional views. The parasitics are extracted once with the
+kit's rules and serve every corner.
 
 ``make views`` ends with a check of every view against the database, and
 fails when a view is missing, empty or cut short, or disagrees with it.
@@ -216,14 +277,19 @@ which must fail.
 Estimates and unchecked items
 -----------------------------
 
-* The SRAM macros' Liberty is typical only. The constraints derate it by
-  10%, but the timing views use it without the derate at every corner, so
-  every path through a macro in them is an estimate, and so are the power,
-  the IR drop and the macros' share of the leakage.
-* The clock tree path values at ``clk`` in the timing views differ from the
-  insertion delay table above and were not reconciled with it. Balance
-  against the mean of the table.
-* One extraction serves both corners, and TT is not given here.
+* The SRAM macros' Liberty is typical only. The views and the sign-off use
+  it at every corner under a 10% derate, so every path through a macro is an
+  estimate, and so are the power, the IR drop and the macros' share of the
+  leakage.
+* The setup and hold arcs of the views are single values at the slew that
+  the constraints' driver gives each input. A stronger or weaker driver at the
+  top level changes the first gate's delay inside the block, which the views
+  do not follow.
+* One extraction serves every corner.
+* Under the shift constraints the timer keeps no check at the scan flops'
+  ``SI`` pins, so the scan chains' own paths are not timed in shift mode. The
+  scan shift simulation of every chain passes, and the flow repairs hold on
+  the chains with ``scan_en`` free.
 * The reset cycle counts are those of the specification and not figures of
   the layout.
 * Coupling between your wires on the reserved tracks and the block's M6 and

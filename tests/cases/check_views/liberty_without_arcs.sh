@@ -6,5 +6,7 @@
 liberty=$VIEWS/mannheim_bpu_TT.lib
 source=$(readlink -f "$liberty")
 rm "$liberty"
-awk '/^      timing\(\) \{/ { skip = 1 } !skip { print } skip && /^      \}$/ { skip = 0 }' "$source" > "$liberty"
-echo "case: $(grep -c 'timing()' "$liberty") timing groups left of $(grep -c 'timing()' "$source")"
+awk '/^ *timing \(\) \{/ { skip = 1; depth = 0 }
+     !skip { print }
+     skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0 }' "$source" > "$liberty"
+echo "case: $(grep -c 'timing ()' "$liberty") timing groups left of $(grep -c 'timing ()' "$source")"

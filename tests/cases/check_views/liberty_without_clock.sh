@@ -6,5 +6,5 @@
 liberty=$VIEWS/mannheim_bpu_SS.lib
 source=$(readlink -f "$liberty")
 rm "$liberty"
-awk '/^    pin\("clk"\) \{/ { skip = 1 } !skip { print } skip && /^    \}$/ { skip = 0 }' "$source" > "$liberty"
-echo "case: $(grep -c 'pin("clk")' "$liberty") clk pin groups left"
+awk '/^    pin \("clk"\) \{/ { skip = 1 } !skip { print } skip && /^    \}$/ { skip = 0 }' "$source" > "$liberty"
+echo "case: $(grep -c 'pin ("clk")' "$liberty") clk pin groups left"
