@@ -24,7 +24,7 @@ COMMON := flow/config.tcl flow/load.tcl
 
 .PHONY: all synth floorplan pdn gpl place cts route gds views report image check-floorplan check-floorplan-case \
 	early signoff ci clean xcheck xcheck-case conformance slvt utilization scan-shift \
-	own-checks own-checks-cases trunk-diagnosis hold-skew FORCE
+	own-checks own-checks-cases trunk-diagnosis hold-skew hold-classes hold-classes-case FORCE
 
 all: gds views
 
@@ -299,6 +299,23 @@ trunk-diagnosis: $(FINAL)
 		2>&1 | grep "^trunk_diagnosis"
 hold-skew: $(FLOW)/4_cts.odb
 	$(OPENROAD) scripts/hold_skew.tcl 2>&1 | grep "^hold_skew"
+
+# Hold buffers that each repair inserted, by the class of path that they serve, and the same count seen
+# failing on bad inputs
+# HOLD_STAGES names the repairing stages to read, such as HOLD_STAGES="4_cts 5_1_global_route" before the
+# detailed route. A Tcl error stops openroad without a verdict, so the recipe adds the FAIL line then.
+HOLD_STAGES ?= 4_cts 5_1_global_route 5_4_repaired
+hold-classes:
+	@mkdir -p $(LOGS); \
+	HOLD_STAGES="$(HOLD_STAGES)" $(OPENROAD) scripts/hold_classes.tcl > $(LOGS)/hold_classes.log 2>&1; \
+	status=$$?; \
+	grep "^hold_classes:" $(LOGS)/hold_classes.log; \
+	if [ $$status -ne 0 ] && ! grep -q "^hold_classes: FAIL" $(LOGS)/hold_classes.log; then \
+		echo "hold_classes: FAIL openroad stopped ($$(grep -m1 -E '^(Error|\[ERROR)' $(LOGS)/hold_classes.log)), see $(LOGS)/hold_classes.log"; \
+	fi; \
+	exit $$status
+hold-classes-case:
+	scripts/hold_classes_cases.sh
 
 # Sign-off runs
 early: $(PLACED)

@@ -90,3 +90,13 @@ the core area. A dash means the stage was not reached.
      - 0
      - 32,070
      - :doc:`route-n7-4`
+   * - hold-1
+     - 7
+     - global routing
+     - 19.1
+     - 0
+     - 4.0
+     - 0
+     - \-
+     - 32,070
+     - :doc:`hold-1`
