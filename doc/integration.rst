@@ -6,8 +6,9 @@ stage of each core. This page tells you how to place it, clock
 it, reset it, power it and connect it. The port behaviour is in the interface
 document and the internal rules in the specification.
 
-The figures on this page are those of run ``route-n7-4`` (release 1.0, built
-from commit ``9401934``). ``make
+The figures on this page are those of run ``route-n7-4``, whose database
+release 1.0.1 (commit ``abc0499``) rebuilt byte for byte, and of the views
+that the release run of 1.0.1 built from it. ``make
 integration-figures`` reads them from the final database (or the one named by
 ``CHECK_DATABASE``) and prints each on a line that starts with
 ``integration:``. It stops with ``integration: FAIL`` when a figure can't be
@@ -255,8 +256,8 @@ func  920   0.06 (hold, ``req_addr[29]``)    5.97 (hold, ``req_flush_tag[4]``)
 shift 84    none (every arc pessimistic)     5.95 (late, ``tage_redirect``)
 ===== ===== ================================ ================================
 
-The figures are the worst over the three corners, from ``make views`` on the
-database of ``route-n7-4``. In scan shift mode (``test_mode`` and ``scan_en``
+The figures are the worst over the three corners, from ``make views`` in the
+release run of 1.0.1. In scan shift mode (``test_mode`` and ``scan_en``
 high, period 10,000 ps) the views carry every port arc that the flat timing
 of the shift constraints reaches, which is 14 inputs and 7 outputs. That
 timing reaches only one of the eight ``scan_in`` ports and no ``scan_out``

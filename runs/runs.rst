@@ -100,3 +100,13 @@ the core area. A dash means the stage was not reached.
      - \-
      - 32,070
      - :doc:`hold-1`
+   * - release-1.0.1
+     - 7
+     - GDS, sign-off, release 1.0.1 (database of route-n7-4)
+     - 20.0
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 32,070
+     - :doc:`release-1.0.1`

@@ -374,8 +374,8 @@ foreach corner {SS TT FF} {
     set text [read $file]
     close $file
     foreach {side expected} [list min $earliest max $latest] {
-        if {![regexp "timing_type : ${side}_clock_tree_path ;\\s*timing_sense : positive_unate ;\\s*cell_rise \\(scalar\\) \\{\\s*values \\(\"(\[0-9.-\]+)\"\\)" \
-                $text -> value] || abs($value - $expected) > 0.01} {
+        set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path ;\s*timing_sense : positive_unate ;\s*cell_rise \(scalar\) \{\s*values \("([0-9.eE+-]+)"\)}]
+        if {![regexp $pattern $text -> value] || abs($value - $expected) > 0.01} {
             fail "$view gives no ${side}_clock_tree_path of $expected ps for a rising clk"
         }
     }
