@@ -23,8 +23,8 @@ DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 COMMON := flow/config.tcl flow/load.tcl
 
 .PHONY: all synth floorplan pdn gpl place cts route gds views report image check-floorplan check-floorplan-case \
-	early signoff ci clean xcheck xcheck-case conformance slvt utilization scan-shift \
-	own-checks own-checks-cases trunk-diagnosis hold-skew hold-classes hold-classes-case FORCE
+	early signoff ci clean xcheck xcheck-case conformance slvt utilization scan-shift scan-timing \
+	own-checks own-checks-cases trunk-diagnosis shift-diagnosis hold-skew hold-classes hold-classes-case FORCE
 
 all: gds views
 
@@ -141,7 +141,7 @@ gds: $(FLOW)/6_final.gds
 VIEWS := $(FLOW)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEWS_INPUTS := $(FLOW)/6_final.odb $(COMMON) flow/tracks.tcl flow/views.tcl flow/timing_view.tcl scripts/check_model.tcl \
+VIEWS_INPUTS := $(FLOW)/6_final.odb $(COMMON) flow/tracks.tcl flow/views.tcl flow/timing_view.tcl flow/liberty.tcl scripts/check_model.tcl \
 	constraints/func.sdc constraints/shift.sdc
 view_tag = $(if $(filter func,$(1)),$(2),$(1)_$(2))
 TIMING_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
@@ -285,8 +285,27 @@ utilization:
 	CHECK_DATABASE=$(FLOW)/2_floorplan.odb $(OPENROAD) scripts/start_utilization.tcl 2>&1 | grep "^start_utilization"
 scan-shift: $(FINAL)
 	tclsh scripts/scan_shift.tcl -netlist $(FLOW)/6_final.v -report $(FLOW)/reports/scan_chains.txt
+# Setup and hold at every chain link and scan port in shift mode, one session a corner side by side
+# A session that stops without a verdict fails, since only a PASS line passes.
+SCAN_TIMING_CORNERS := SS TT FF
+scan-timing: $(FINAL)
+	@mkdir -p $(LOGS); \
+	for corner in $(SCAN_TIMING_CORNERS); do \
+		CHECK_CORNER=$$corner $(OPENROAD) scripts/scan_timing.tcl > $(LOGS)/scan_timing_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for corner in $(SCAN_TIMING_CORNERS); do \
+		grep -E "^scan_timing: (chain|from|to|PASS|FAIL)" $(LOGS)/scan_timing_$$corner.log; \
+		if ! grep -q "^scan_timing: PASS" $(LOGS)/scan_timing_$$corner.log; then \
+			status=1; \
+			grep -q "^scan_timing: FAIL" $(LOGS)/scan_timing_$$corner.log || echo "scan_timing: FAIL $$corner stopped \
+				($$(grep -m1 -E '^(Error|\[ERROR|Signal)' $(LOGS)/scan_timing_$$corner.log)), see $(LOGS)/scan_timing_$$corner.log"; \
+		fi; \
+	done; \
+	exit $$status
 own-checks:
-	$(MAKE) -k xcheck utilization slvt scan-shift conformance
+	$(MAKE) -k xcheck utilization slvt scan-shift conformance scan-timing
 own-checks-cases: $(FINAL)
 	scripts/check_cases.sh
 
@@ -297,6 +316,11 @@ trunk-diagnosis: $(FINAL)
 		2>&1 | grep "^conformance" || true
 	CHECK_DATABASE=$(FINAL) CHECK_REPORT=build/checks/trunk_conformance.txt $(OPENROAD) scripts/trunk_diagnosis.tcl \
 		2>&1 | grep "^trunk_diagnosis"
+# Constants, clock gate arcs and chain ends under the shift constraints, with the kit's sequential libraries
+# (CHECK_LIBERTY=kit, as release 1.0.1 read them) or the test mode copies (CHECK_LIBERTY=test)
+shift-diagnosis: $(FINAL)
+	CHECK_LIBERTY=$(or $(CHECK_LIBERTY),kit) CHECK_SDC=$(or $(CHECK_SDC),constraints/shift.sdc) \
+		$(OPENROAD) scripts/shift_diagnosis.tcl 2>&1 | grep -vE "^\[WARNING|^  \S+_ASAP7_75t_R$$"
 hold-skew: $(FLOW)/4_cts.odb
 	$(OPENROAD) scripts/hold_skew.tcl 2>&1 | grep "^hold_skew"
 

@@ -25,7 +25,8 @@ proc ps {seconds} {
 
 # Read the corner's Liberty alone
 # With the slow corner loaded as well, the fast view would get the slow delays and hide hold misses at
-# the top level, so each corner has a session of its own.
+# the top level, so each corner has a session of its own. The sequential libraries are the test mode
+# copies, without which no register behind a clock gate is clocked in shift mode.
 set corner_names {SS slow FF fast TT typical}
 if {![dict exists $corner_names $corner] || $mode ni {func shift} || $step ni {flat model}} {
     error "views: VIEW_CORNER SS, TT or FF, VIEW_MODE func or shift, VIEW_STEP flat or model, not '$corner' '$mode' '$step'"
@@ -37,6 +38,8 @@ if {$corner eq "TT"} {
 } else {
     set libs [dict get $corner_libs [dict get $corner_names $corner]]
 }
+source flow/liberty.tcl
+set libs [test_mode_libs $libs $results_dir/liberty]
 foreach lib [concat $libs $macro_libs] {
     read_liberty $lib
 }

@@ -69,6 +69,39 @@ else
     status=1
 fi
 
+# Scan chain timing at SS, with the sequential libraries that release 1.0.1 read and with a disabled link
+# The three sessions run side by side. A case passes only when the check fails with more missing checks
+# than on the unchanged database.
+scan_timing() {
+    local name=$1
+    shift
+    env CHECK_CORNER=SS CHECK_REPORT=build/checks/scan_timing_$name.txt "$@" \
+        $openroad_cmd scripts/scan_timing.tcl > build/checks/scan_timing_$name.log 2>&1
+}
+echo "check_cases: scan_timing on the unchanged database, with the kit's sequential libraries and with a disabled link"
+scan_timing baseline &
+scan_timing kit_liberty CHECK_LIBERTY=kit &
+scan_timing disabled_link CHECK_CASE=tests/cases/scan_timing/disabled_link.tcl &
+wait
+before=$(grep -hE "^scan_timing: (PASS|FAIL)" build/checks/scan_timing_baseline.log | sed -nE 's/.* ([0-9]+) missing.*/\1/p')
+for name in kit_liberty disabled_link; do
+    verdict=$(grep -hE "^scan_timing: (PASS|FAIL)" build/checks/scan_timing_$name.log)
+    after=$(printf '%s\n' "$verdict" | sed -nE 's/.* ([0-9]+) missing.*/\1/p')
+    if [ -z "$before" ] || [ -z "$after" ]; then
+        echo "check_cases: FAIL scan_timing $name: missing count not read (before '$before', after '$after')"
+        tail -3 build/checks/scan_timing_$name.log
+        status=1
+    elif ! printf '%s\n' "$verdict" | grep -q "^scan_timing: FAIL"; then
+        echo "check_cases: FAIL scan_timing $name passed but must fail (missing $before -> $after)"
+        status=1
+    elif [ "$after" -le "$before" ]; then
+        echo "check_cases: FAIL scan_timing $name failed, but missing did not rise ($before -> $after)"
+        status=1
+    else
+        echo "check_cases: scan_timing $name failed as it must (missing $before -> $after)"
+    fi
+done
+
 if [ $status -ne 0 ]; then
     echo "check_cases: FAIL"
     exit 1

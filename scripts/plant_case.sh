@@ -1,11 +1,11 @@
 #!/bin/bash
 # Own check case planted into a copy of the project
 # The sign-off faults run this in their copy of the project and its build. It overwrites the
-# database, netlist or RTL that the case's check reads, so it refuses to run without --in-copy.
+# database, netlist, constraints or RTL that the case's check reads, so it refuses to run without --in-copy.
 set -euo pipefail
 
 if [ $# -ne 2 ] || [ "$1" != "--in-copy" ]; then
-    echo "plant_case: usage: scripts/plant_case.sh --in-copy CASE (overwrites built files and RTL)"
+    echo "plant_case: usage: scripts/plant_case.sh --in-copy CASE (overwrites built files, constraints and RTL)"
     exit 2
 fi
 case_file=$2
@@ -22,6 +22,8 @@ case $case_file in
         database=build/flow/6_final.odb ;;
     tests/cases/scan_shift/*.awk)
         netlist=build/flow/6_final.v ;;
+    tests/cases/scan_timing/*.tcl)
+        constraints=constraints/shift.sdc ;;
     tests/cases/xcheck_*.sv)
         top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
         rtl=$(grep -l "^module $top\b" $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -40,6 +42,9 @@ if [ -n "${database:-}" ]; then
         echo "plant_case: FAIL $case_file was not planted"
         exit 1
     fi
+elif [ -n "${constraints:-}" ]; then
+    printf '\n# Planted case\nsource %s\n' "$case_file" >> "$constraints"
+    echo "plant_case: appended $case_file to $constraints"
 elif [ -n "${netlist:-}" ]; then
     [ -f "$netlist" ] || { echo "plant_case: FAIL no netlist $netlist"; exit 1; }
     awk -f "$case_file" "$netlist" > "$netlist.planted"

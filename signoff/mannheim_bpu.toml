@@ -95,6 +95,14 @@ needs = ["build/flow/6_final.v"]
 release = true
 
 [[fault]]
+name = "scan_timing_disabled_link"
+build = "scripts/plant_case.sh --in-copy tests/cases/scan_timing/disabled_link.tcl"
+command = "make scan-timing"
+says = "scan_timing: FAIL"
+needs = ["build/flow/6_final.odb", "build/flow/views/mannheim_bpu.spef", "build/flow/reports/scan_chains.txt"]
+release = true
+
+[[fault]]
 name = "xcheck_unreset_flag"
 build = "scripts/plant_case.sh --in-copy tests/cases/xcheck_unreset_flag.sv"
 command = "make xcheck"
