@@ -111,7 +111,9 @@ What was not run or is still open
   constraints reaches: one ``scan_in`` port and no ``scan_out`` port, because
   the timer keeps no check at the scan flops' ``SI`` pins under the shift
   case analysis. The sign-off's shift timing has the same gap. The scan
-  shift simulation of every chain passes.
+  shift simulation of every chain passes. (Run ``shift-1`` later found the
+  cause in the kit's clock gate Liberty, which the views read as it is, and
+  found that the sign-off's shift timing had no such gap.)
 * The setup and hold arcs are single values at the slew that the
   constraints' driver gives each input, and the views are exact only for
   that driver. The model check used the same driver and load.

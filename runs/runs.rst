@@ -110,3 +110,13 @@ the core area. A dash means the stage was not reached.
      - 0
      - 32,070
      - :doc:`release-1.0.1`
+   * - shift-1
+     - 7
+     - shift mode timing of the release 1.0.1 database
+     - 9,691.7 (shift)
+     - 0
+     - 7.8 (shift)
+     - \-
+     - \-
+     - 32,070
+     - :doc:`shift-1`
