@@ -9,6 +9,16 @@ SHELL := /bin/bash
 # count, and the signed-off database was built at this one.
 NUM_THREADS ?= 8
 export NUM_THREADS
+
+# Flow settings, each 0 or 1 and off by default: spare cell clusters at placement, early SRAM clocks at
+# the clock tree, decaps at global routing. Each enters the input hash of the stages that it changes.
+SPARE_CELLS ?= 0
+EARLY_SRAM_CLOCKS ?= 0
+DECAP_CELLS ?= 0
+export SPARE_CELLS EARLY_SRAM_CLOCKS DECAP_CELLS
+$(foreach setting,SPARE_CELLS EARLY_SRAM_CLOCKS DECAP_CELLS,\
+	$(if $(filter-out 0 1,$($(setting)))$(filter-out 1,$(words $($(setting)))),$(error $(setting) must be 0 or 1, not '$($(setting))')))
+
 # Yosys's abc hangs with a long temporary path.
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
@@ -28,10 +38,10 @@ COMMON := flow/config.tcl flow/load.tcl
 
 all: gds views
 
-# Rewrite a stage's stamp only when the hash of its inputs changes
+# Rewrite a stage's stamp only when the hash of its inputs, and of the flow settings named second, changes
 define stamp
 	@mkdir -p $(STAMPS) $(LOGS)
-	@sha256sum $(1) | sha256sum > $@.$$$$; \
+	@{ sha256sum $(1);$(foreach setting,$(2), echo $(setting)=$($(setting));) } | sha256sum > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "make: inputs of $(@F) changed"; fi
 endef
 

@@ -13,6 +13,17 @@ if {[info exists ::env(NUM_THREADS)] && $::env(NUM_THREADS) ne ""} {
     set threads $::env(NUM_THREADS)
 }
 
+# Return a flow setting of the environment, 0 when unset
+proc flow_setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        return 0
+    }
+    if {$::env($name) ni {0 1}} {
+        error "flow: $name must be 0 or 1, not '$::env($name)'"
+    }
+    return $::env($name)
+}
+
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
@@ -96,3 +107,10 @@ set row_min_width 8.0
 set place_density 0.62
 set padded_min_pins 5
 set setup_target_ps -59
+set spare_cells [flow_setting SPARE_CELLS]
+
+# Clock tree
+set early_sram_clocks [flow_setting EARLY_SRAM_CLOCKS]
+
+# Global routing
+set decap_cells [flow_setting DECAP_CELLS]
