@@ -33,7 +33,7 @@ DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 COMMON := flow/config.tcl flow/load.tcl
 
 .PHONY: all synth floorplan pdn gpl place cts route gds views report image check-floorplan check-floorplan-case \
-	early signoff ci clean xcheck xcheck-case conformance slvt utilization scan-shift scan-timing \
+	early signoff ci clean xcheck xcheck-case conformance slvt utilization scan-shift scan-timing spares \
 	own-checks own-checks-cases trunk-diagnosis shift-diagnosis hold-skew hold-classes hold-classes-case FORCE
 
 all: gds views
@@ -79,10 +79,11 @@ $(FLOW)/3_1_global.odb: $(STAMPS)/gpl.hash
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global.log | grep -E "^(scan|place|flow):"
 gpl: $(FLOW)/3_1_global.odb
 
-# Timing repair and detailed placement
-PLACE_INPUTS := $(FLOW)/3_1_global.odb $(COMMON) flow/detail_place.tcl constraints/func.sdc
+# Spare cells, timing repair and detailed placement
+PLACE_INPUTS := $(FLOW)/3_1_global.odb $(COMMON) flow/detail_place.tcl constraints/func.sdc \
+	$(if $(filter 1,$(SPARE_CELLS)),flow/spare_cells.tcl)
 $(STAMPS)/place.hash: $(FLOW)/3_1_global.odb FORCE
-	$(call stamp,$(PLACE_INPUTS))
+	$(call stamp,$(PLACE_INPUTS),SPARE_CELLS)
 $(FLOW)/3_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_place.log | grep -E "^(place|flow):"
 	REPORT_STAGE=3_place $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/3_place_report.log | grep -E "^report:"
@@ -314,8 +315,22 @@ scan-timing: $(FINAL)
 		fi; \
 	done; \
 	exit $$status
+# Spare cells by cluster and place with their coverage, in build/flow/reports/spare_list.txt
+# A Tcl error stops openroad without a verdict, so the recipe adds the FAIL line then.
+SPARES_DATABASE ?= $(FINAL)
+spares:
+	@mkdir -p $(LOGS); \
+	CHECK_DATABASE=$(SPARES_DATABASE) CHECK_REPORT=$(FLOW)/reports/spare_list.txt $(OPENROAD) scripts/spare_list.tcl \
+		> $(LOGS)/spare_list.log 2>&1; \
+	status=$$?; \
+	grep "^spare_list:" $(LOGS)/spare_list.log; \
+	if ! grep -qE "^spare_list: (PASS|FAIL)" $(LOGS)/spare_list.log; then \
+		echo "spare_list: FAIL openroad stopped ($$(grep -m1 -E '^(Error|\[ERROR)' $(LOGS)/spare_list.log)), see $(LOGS)/spare_list.log"; \
+		status=1; \
+	fi; \
+	exit $$status
 own-checks:
-	$(MAKE) -k xcheck utilization slvt scan-shift conformance scan-timing
+	$(MAKE) -k xcheck utilization slvt scan-shift conformance scan-timing $(if $(filter 1,$(SPARE_CELLS)),spares)
 own-checks-cases: $(FINAL)
 	scripts/check_cases.sh
 

@@ -5,6 +5,11 @@ read_constraints
 set_parasitics
 puts "place: padding [pad_cells] cell masters"
 
+# Add the spare cells, which the repairs and legalization below treat as placed cells
+if {$spare_cells} {
+    source flow/spare_cells.tcl
+}
+
 # Repair slew, capacitance and fanout
 # The fanout limit splits the history unit's broadcast selects, one of which drove 86 fold registers over
 # 71 ps of wire on the worst routed path of the first passes.

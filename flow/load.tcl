@@ -67,13 +67,53 @@ proc set_parasitics {} {
 
 # Stop on an endpoint that no constraint reaches
 proc check_constrained {} {
-    tee -quiet -variable messages {check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
-    set lines [string trim $messages]
-    if {$lines ne ""} {
-        puts $lines
+    set spares 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^spare_\d+_} [$inst getName]]} {
+            incr spares
+        }
+    }
+    if {$spares == 0} {
+        tee -quiet -variable messages {check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+        set lines [string trim $messages]
+        if {$lines ne ""} {
+            puts $lines
+            error "flow: check_setup found unconstrained or unclocked points"
+        }
+        puts "flow: check_setup clean"
+        return
+    }
+
+    # List the pins of each finding, and drop a finding that lists only spare cell pins
+    # The spare flops' clock pins are tied low on purpose, so the timer sees them unclocked.
+    tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+    set findings {}
+    foreach line [split [string trim $messages] "\n"] {
+        if {$line eq ""} {
+            continue
+        }
+        if {![regexp {^\s} $line] || [llength $findings] == 0} {
+            lappend findings [list $line {} 0]
+        } elseif {[regexp {^\s+spare_\d+_} $line]} {
+            lset findings end 2 [expr {[lindex $findings end 2] + 1}]
+        } else {
+            lset findings end 1 [concat [lindex $findings end 1] [list $line]]
+        }
+    }
+    set spare_pins 0
+    set lines {}
+    foreach finding $findings {
+        lassign $finding header details spare_lines
+        incr spare_pins $spare_lines
+        if {$spare_lines == 0 || [llength $details]} {
+            lappend lines $header {*}$details
+        }
+    }
+    if {[llength $lines]} {
+        puts [join $lines "\n"]
         error "flow: check_setup found unconstrained or unclocked points"
     }
-    puts "flow: check_setup clean"
+    puts "flow: check_setup clean, $spare_pins spare cell pins left out"
 }
 
 # Stop on a cell whose supply pin has no net

@@ -17,7 +17,13 @@ figure() {
     printf '%s\n' "$output" | grep -E ": (PASS|FAIL)" | tail -1 | sed -nE "s/.*${regex}.*/\1/p"
 }
 
-for check in conformance slvt_share start_utilization; do
+# Add the spare list when the flow places spare cells
+checks="conformance slvt_share start_utilization"
+if [ "${SPARE_CELLS:-0}" = 1 ]; then
+    checks="conformance slvt_share spare_list start_utilization"
+fi
+
+for check in $checks; do
     database=$final
     [ "$check" = start_utilization ] && database=$floorplan
     if [ ! -f "$database" ]; then

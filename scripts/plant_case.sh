@@ -18,7 +18,7 @@ fi
 case $case_file in
     tests/cases/start_utilization/*.tcl)
         database=build/flow/2_floorplan.odb ;;
-    tests/cases/conformance/*.tcl | tests/cases/slvt_share/*.tcl)
+    tests/cases/conformance/*.tcl | tests/cases/slvt_share/*.tcl | tests/cases/spare_list/*.tcl)
         database=build/flow/6_final.odb ;;
     tests/cases/scan_shift/*.awk)
         netlist=build/flow/6_final.v ;;
