@@ -46,17 +46,37 @@ foreach line [split [string trim $summary] "\n"] {
     puts "report:   $line"
 }
 
-# Count cells by unit and threshold flavour
+# Count the logic cells by unit and threshold flavour, with spares, decaps, taps and fill apart
 set units {}
 set flavours {}
 set total 0
+set logic_area 0.0
+set apart [dict create spares 0 spare_ties 0 decaps 0 taps 0 fill 0]
+set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    set name [$inst getName]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[regexp {^spare_\d+_} $name]} {
+        dict incr apart [expr {[string match CORE_TIE* [$master getType]] ? "spare_ties" : "spares"}]
+        continue
+    }
+    if {[string match DECAP* [$master getName]]} {
+        dict incr apart decaps
+        continue
+    }
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+        dict incr apart taps
+        continue
+    }
+    if {[$master getType] eq "CORE_SPACER"} {
+        dict incr apart fill
         continue
     }
     incr total
-    set name [$inst getName]
+    set logic_area [expr {$logic_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     if {[regexp {^(u_[a-z]+|bank\\?\[\d+\\?\])[./]} $name -> unit]} {
         regsub -all {\\} $unit {} unit
     } else {
@@ -66,10 +86,33 @@ foreach inst [$block getInsts] {
     regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
     dict incr flavours $flavour
 }
-puts "report: $total placed cells without taps"
+
+# Print the counts, naming what was left out when more than the taps were
+set only_taps [expr {[tcl::mathop::+ {*}[dict values $apart]] == [dict get $apart taps]}]
+if {$only_taps} {
+    puts "report: $total placed cells without taps"
+} else {
+    puts "report: $total placed logic cells"
+    puts [format "report: left out %d spare cells, %d spare tie cells, %d decaps, %d taps, %d fill cells" \
+        [dict get $apart spares] [dict get $apart spare_ties] [dict get $apart decaps] [dict get $apart taps] [dict get $apart fill]]
+}
 dict for {unit count} [lsort -stride 2 $units] {
     puts [format "report:   %-12s %6d" $unit $count]
 }
 dict for {flavour count} $flavours {
     puts [format "report:   flavour %-3s %6d (%.1f%%)" $flavour $count [expr {100.0 * $count / $total}]]
+}
+
+# Give the core utilization of the logic cells and macros
+if {!$only_taps} {
+    set core [$block getCoreArea]
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set macro_area [expr {$macro_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / $dbu / $dbu}]
+        }
+    }
+    set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+    puts [format "report: logic cells %.1f um2 and macros %.1f um2, %.1f%% of the %.1f um2 core" \
+        $logic_area $macro_area [expr {100.0 * ($logic_area + $macro_area) / $core_area}] $core_area]
 }

@@ -290,10 +290,17 @@ proc reaches_port {net port} {
     }
     return 0
 }
+
+# Count the scan flops, the spare flops apart, since they stay out of the chains
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr flops
+        if {[regexp {^spare_\d+_} [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr flops
+        }
     }
 }
 set lengths {}
@@ -331,7 +338,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set total [tcl::mathop::+ {*}$lengths]
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 verdict scan_chains [expr {$broken eq "" && $total == $flops && $spread <= 1}] \
-    [expr {$broken ne "" ? $broken : "[llength $lengths] chains of [join $lengths {, }] flops, $total of $flops scan flops"}]
+    [expr {$broken ne "" ? $broken : "[llength $lengths] chains of [join $lengths {, }] flops, $total of $flops scan flops, $spare_flops spare flops left out"}]
 
 puts "check: $passed passed, $failed failed"
 if {$failed} {

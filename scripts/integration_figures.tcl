@@ -214,6 +214,8 @@ if {$supplies == 0} {
 set cells 0
 set macros 0
 set left_out 0
+set decaps 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$inst isPlaced]} {
@@ -221,6 +223,10 @@ foreach inst [$block getInsts] {
     }
     if {[$master isBlock]} {
         incr macros
+    } elseif {[regexp {^spare_\d+_} [$inst getName]]} {
+        incr spares
+    } elseif {[string match DECAP* [$master getName]]} {
+        incr decaps
     } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]} {
         incr left_out
     } else {
@@ -230,7 +236,8 @@ foreach inst [$block getInsts] {
 if {$cells == 0 || $macros == 0} {
     fail "$cells placed standard cells and $macros macros in $database"
 }
-say "cells $cells placed standard cells without taps and fill, $macros macros"
+say "cells $cells placed standard cells without taps, fill, decaps and spares, $macros macros"
+say "cells $spares spare and spare tie cells, $decaps decaps"
 
 # Scan chains from the flow's report, against the database
 set handle [open $scan_report]
@@ -251,7 +258,7 @@ if {[dict size $lengths] == 0} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![regexp {^spare_\d+_} [$inst getName]]} {
         incr scan_flops
     }
 }

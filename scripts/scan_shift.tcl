@@ -95,15 +95,18 @@ if {[dict size $lengths] != $scan_chains} {
     fail "$report lists [dict size $lengths] chains, the flow stitches $scan_chains"
 }
 
-# Match the report against the flops of the netlist
+# Match the report against the flops of the netlist, leaving out the spare flops
 set handle [open $netlist]
 set text [read $handle]
 close $handle
 set flops 0
+set spare_flops 0
 set missing [dict size $chain_flops]
 set gate_masters {}
 foreach {line master name} [regexp -all -inline -line {^\s*(\w+)\s+\\?(\S+)\s+\(} $text] {
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [regexp {^spare_\d+_} $name]} {
+        incr spare_flops
+    } elseif {[string match SDFH* $master]} {
         incr flops
         if {[dict exists $chain_flops $name]} {
             incr missing -1
@@ -118,7 +121,7 @@ if {$flops == 0} {
 if {$missing != 0 || $flops != [dict size $chain_flops]} {
     fail "$report does not match $netlist: $flops scan flops in the netlist, [dict size $chain_flops] in the report, $missing of them not found"
 }
-puts "scan_shift: $flops scan flops in $scan_chains chains of [join [dict values $lengths] {, }]"
+puts "scan_shift: $flops scan flops in $scan_chains chains of [join [dict values $lengths] {, }], $spare_flops spare flops left out"
 
 # Write the cell models from the kit's Liberty, which leaves the clock gates out
 set script [open $out/cells.ys w]

@@ -27,17 +27,26 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 }
 
 # Count the standard cells by threshold flavour
-# Macros, well taps, end caps and fill are left out, since they carry no logic and no flavour choice.
+# Macros, well taps, end caps, decaps, fill and the spare cells with their tie cells are left out, since
+# they carry no logic of the design and no flavour choice.
 set flavours [dict create L 0 SL 0 R 0]
-set left_out [dict create macros 0 taps 0 fill 0]
+set left_out [dict create macros 0 taps 0 fill 0 decaps 0 spares 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         dict incr left_out macros
         continue
     }
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+        dict incr left_out spares
+        continue
+    }
     if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
         dict incr left_out taps
+        continue
+    }
+    if {[string match DECAP* [$master getName]]} {
+        dict incr left_out decaps
         continue
     }
     if {[$master getType] eq "CORE_SPACER"} {
@@ -54,7 +63,8 @@ if {$counted == 0} {
     fail "$database holds no standard cell"
 }
 puts "slvt_share: [dict get $flavours L] LVT, [dict get $flavours SL] SLVT, [dict get $flavours R] RVT of $counted standard cells"
-puts "slvt_share: left out [dict get $left_out macros] macros, [dict get $left_out taps] taps and end caps, [dict get $left_out fill] fill cells"
+puts "slvt_share: left out [dict get $left_out macros] macros, [dict get $left_out taps] taps and end caps,\
+    [dict get $left_out decaps] decaps, [dict get $left_out fill] fill cells, [dict get $left_out spares] spare and spare tie cells"
 
 # Judge against the specification's 25%
 set share [expr {100.0 * [dict get $flavours SL] / $counted}]
