@@ -98,10 +98,11 @@ $(FLOW)/4_cts.odb: $(STAMPS)/cts.hash
 	REPORT_STAGE=4_cts $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/4_cts_report.log | grep -E "^report:"
 cts: $(FLOW)/4_cts.odb
 
-# Global routing and pin access
-GROUTE_INPUTS := $(FLOW)/4_cts.odb $(COMMON) flow/tracks.tcl flow/global_route.tcl constraints/func.sdc
+# Global routing, decaps and pin access
+GROUTE_INPUTS := $(FLOW)/4_cts.odb $(COMMON) flow/tracks.tcl flow/global_route.tcl constraints/func.sdc \
+	$(if $(filter 1,$(DECAP_CELLS)),flow/decap_cells.tcl)
 $(STAMPS)/groute.hash: $(FLOW)/4_cts.odb FORCE
-	$(call stamp,$(GROUTE_INPUTS))
+	$(call stamp,$(GROUTE_INPUTS),DECAP_CELLS)
 $(FLOW)/5_1_global_route.odb: $(STAMPS)/groute.hash
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log | grep -E "^(route|flow):"
 
@@ -141,7 +142,7 @@ $(FLOW)/5_route_repair.odb: $(STAMPS)/repair.hash
 # Fill, netlist and GDS
 GDS_INPUTS := $(FLOW)/5_route_repair.odb $(COMMON) flow/finish.tcl flow/gds.py
 $(STAMPS)/gds.hash: $(FLOW)/5_route_repair.odb FORCE
-	$(call stamp,$(GDS_INPUTS))
+	$(call stamp,$(GDS_INPUTS),DECAP_CELLS)
 $(FLOW)/6_final.gds: $(STAMPS)/gds.hash
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log | grep -E "^(finish|flow):"
 	klayout -zz -r flow/gds.py -rd design=mannheim_bpu -rd def=$(FLOW)/6_final.def \
@@ -162,7 +163,7 @@ VIEW_FILES := $(VIEWS)/mannheim_bpu.gds $(VIEWS)/mannheim_bpu.v $(VIEWS)/mannhei
 	$(VIEWS)/mannheim_bpu.lef $(VIEWS)/mannheim_bpu_pins.txt $(TIMING_VIEWS) $(MODEL_CHECKS) \
 	$(VIEWS)/mannheim_bpu.spef $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
 $(STAMPS)/views.hash: $(FLOW)/6_final.gds FORCE
-	$(call stamp,$(VIEWS_INPUTS))
+	$(call stamp,$(VIEWS_INPUTS),DECAP_CELLS)
 $(VIEWS)/mannheim_bpu.lef $(VIEWS)/mannheim_bpu.spef $(VIEWS)/mannheim_bpu_pins.txt $(VIEWS)/mannheim_bpu_pwr.v &: \
 		$(STAMPS)/views.hash
 	VIEWS_DIR=$(VIEWS) VIEWS_DATABASE=$(FLOW)/6_final.odb $(OPENROAD) flow/views.tcl 2>&1 \

@@ -14,7 +14,17 @@ set_parasitics
 set block [ord::get_db_block]
 
 # Free the fill and hold the routing resources of the reserved tracks
-remove_fillers
+# With decaps in the design only the FILLER cells are removed, because remove_fillers would take the
+# decaps too, which are spacers in the kit's LEF.
+if {$decap_cells} {
+    foreach inst [$block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+} else {
+    remove_fillers
+}
 set obstructions [block_reserved_tracks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

@@ -38,7 +38,8 @@ foreach net_name {VDD VSS} {
 puts "finish: closed $closed M7 gaps between grid stacks"
 
 # Fill the empty sites
-# Decap cells are left out, because their shapes can break spacing to the routed wires.
+# Decaps go in before routing (flow/decap_cells.tcl) or not at all, because placed here their shapes broke
+# spacing to the routed wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
@@ -47,5 +48,9 @@ check_supplies
 # Write the database, DEF and netlist
 save_stage 6_final
 write_def $results_dir/6_final.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $results_dir/6_final.v
+set physical_cells {TAPCELL* FILLER*}
+if {$decap_cells} {
+    lappend physical_cells DECAP*
+}
+write_verilog -remove_cells $physical_cells $results_dir/6_final.v
 puts "finish: wrote $results_dir/6_final.def and $results_dir/6_final.v"

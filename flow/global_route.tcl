@@ -29,6 +29,14 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
+# Report the repaired timing, then place decaps in free sites so that the detailed router sees them
+if {$decap_cells} {
+    estimate_parasitics -global_routing
+    report_stage_timing 5_1_repaired
+    source flow/decap_cells.tcl
+    check_placement -verbose
+}
+
 # Find the pin access points, which place the clock trunk's via stacks
 pin_access
 save_stage 5_1_global_route

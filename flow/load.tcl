@@ -150,8 +150,8 @@ proc report_stage_timing {stage} {
         [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
 }
 
-# Pad flops, clock gates and cells with five or more signal pins by one site on each side
-proc pad_cells {} {
+# Return the masters of flops, clock gates and cells with five or more signal pins
+proc padded_masters {} {
     set masters {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
@@ -170,6 +170,12 @@ proc pad_cells {} {
             }
         }
     }
+    return $masters
+}
+
+# Pad those masters by one site on each side
+proc pad_cells {} {
+    set masters [padded_masters]
     set_placement_padding -masters $masters -left 1 -right 1
     return [llength $masters]
 }

@@ -152,8 +152,12 @@ close $file
 check_view $views_dir/${design_name}_pins.txt
 
 # Write the netlist with supply pins
-# Well taps and fill are left out as in the final netlist.
-write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER*} $views_dir/${design_name}_pwr.v
+# Well taps, fill and any decaps are left out as in the final netlist.
+set physical_cells {TAPCELL* FILLER*}
+if {$decap_cells} {
+    lappend physical_cells DECAP*
+}
+write_verilog -include_pwr_gnd -remove_cells $physical_cells $views_dir/${design_name}_pwr.v
 check_view $views_dir/${design_name}_pwr.v
 
 # Extract and write the parasitics
