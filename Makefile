@@ -92,7 +92,7 @@ place: $(FLOW)/3_place.odb
 # Clock tree
 CTS_INPUTS := $(FLOW)/3_place.odb $(COMMON) flow/cts.tcl constraints/func.sdc
 $(STAMPS)/cts.hash: $(FLOW)/3_place.odb FORCE
-	$(call stamp,$(CTS_INPUTS))
+	$(call stamp,$(CTS_INPUTS),EARLY_SRAM_CLOCKS)
 $(FLOW)/4_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log | grep -E "^(cts|flow):"
 	REPORT_STAGE=4_cts $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/4_cts_report.log | grep -E "^report:"
