@@ -90,6 +90,16 @@ the core area. A dash means the stage was not reached.
      - 0
      - 32,070
      - :doc:`route-n7-4`
+   * - spares-1
+     - 7
+     - first detailed route
+     - 20.1
+     - 0
+     - 4.9
+     - 0
+     - 2 (M2 spacing)
+     - 32,070
+     - :doc:`spares-1`
    * - hold-1
      - 7
      - global routing
