@@ -84,7 +84,7 @@ proc is_logic_net {net} {
     return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}}]
 }
 
-# Find the endpoint kinds in a net's fanout: 1 SRAM input, 2 register input, 4 output port
+# Find the endpoint kinds in a net's fanout: 1 SRAM input, 2 register input, 4 output port, 8 scan input (SI)
 proc fanout_kinds {net} {
     upvar #0 fanout_memo memo
     set key [$net getId]
@@ -106,7 +106,7 @@ proc fanout_kinds {net} {
         if {[$master isBlock]} {
             set kinds [expr {$kinds | 1}]
         } elseif {[is_register $master]} {
-            set kinds [expr {$kinds | 2}]
+            set kinds [expr {$kinds | ([[$iterm getMTerm] getName] eq "SI" ? 8 : 2)}]
         } else {
             foreach out [[$iterm getInst] getITerms] {
                 if {[$out isOutputSignal] && [is_logic_net [$out getNet]]} {
@@ -156,8 +156,9 @@ proc fanin_kinds {net} {
 
 # Count the hold buffers that each stage added, by class
 # A buffer counts once, in the first class that it serves of SRAM input (it reaches an SRAM input pin),
-# port (a path through it starts at an input port), SRAM read (a path starts at an SRAM output) and
-# register. One that serves more than one class is also counted as shared.
+# scan (it reaches a scan flop's SI pin), port (a path through it to another register input or an output
+# starts at an input port), SRAM read (such a path starts at an SRAM output) and register. One that serves
+# more than one class is also counted as shared.
 set table {}
 foreach stage $stages {
     lassign [dict get $known $stage] before log
@@ -170,7 +171,7 @@ foreach stage $stages {
     lassign [open_block $flow_dir/$stage.odb] after_db block
     set fanout_memo {}
     set fanin_memo {}
-    set counts [dict create sram 0 port 0 read 0 register 0 shared 0 other 0]
+    set counts [dict create sram 0 scan 0 port 0 read 0 register 0 shared 0 other 0]
     set found 0
     foreach inst [$block getInsts] {
         if {[dict exists $names [$inst getName]] || ![regexp {^hold\d+$} [lindex [split [$inst getName] /] end]]} {
@@ -194,6 +195,9 @@ foreach stage $stages {
         set served {}
         if {$ends & 1} {
             lappend served sram
+        }
+        if {$ends & 8} {
+            lappend served scan
         }
         if {($ends & 6) && ($starts & 1)} {
             lappend served port
@@ -230,7 +234,7 @@ set_propagated_clock [all_clocks]
 set_parasitics
 estimate_parasitics -placement
 set ends [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
-set endpoints [dict create sram 0 port 0 read 0 register 0]
+set endpoints [dict create sram 0 scan 0 port 0 read 0 register 0]
 set under 0
 foreach end $ends {
     if {[$end slack] * 1e12 >= $margin} {
@@ -240,6 +244,10 @@ foreach end $ends {
     set inst [[$end pin] instance]
     if {$inst ne "NULL" && [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
         dict incr endpoints sram
+        continue
+    }
+    if {[string match */SI [get_full_name [$end pin]]]} {
+        dict incr endpoints scan
         continue
     }
     set start [[[$end path] start_path] pin]
@@ -257,11 +265,11 @@ if {!$under} {
 puts "hold_classes: $under endpoints under $margin ps of hold slack at the fast corner on 4_1_tree"
 
 # Print the table
-set columns {sram port read register other total shared}
-set format "hold_classes: %-26s %8s %6s %9s %8s %6s %6s %6s"
-puts [format $format "" "SRAM in" port "SRAM read" register other total shared]
-puts [format $format "endpoints before repair" [dict get $endpoints sram] [dict get $endpoints port] \
-    [dict get $endpoints read] [dict get $endpoints register] - $under -]
+set columns {sram scan port read register other total shared}
+set format "hold_classes: %-26s %8s %6s %6s %9s %8s %6s %6s %6s"
+puts [format $format "" "SRAM in" scan port "SRAM read" register other total shared]
+puts [format $format "endpoints before repair" [dict get $endpoints sram] [dict get $endpoints scan] \
+    [dict get $endpoints port] [dict get $endpoints read] [dict get $endpoints register] - $under -]
 set sums [dict create]
 foreach stage $stages {
     set counts [dict get $table $stage]
