@@ -1,74 +1,11 @@
 # Mannheim-BPU clock tree
 source flow/load.tcl
 
-# Give the SRAM views an insertion delay for the tree builder alone
-# The builder's latency balancing pads each SRAM clock pin up to the register latency, which leaves the
-# SRAM inputs short of their 50 ps hold. With a clock tree path on the macro's clk pin it stops that much
-# earlier. The copies are read in this session only, and the timer leaves a clock tree path out of
-# propagated clocks, so the repair below times the SRAMs as sign-off does. The values are in ps at the
-# slow corner, where the balancer works. An instance's own value, keyed by its hierarchical name without
-# escapes (bank[3].u_bank/u_table.u_macro), overrides its macro's.
-if {$early_sram_clocks} {
-    set sram_insertion_macros {fakeram_256x128 70 fakeram_256x64 100 fakeram7_64x256 75}
-    set sram_insertion_instances {}
-    set views_dir $results_dir/cts_views
-    file mkdir $views_dir
-    set macro_libs {}
-    foreach macro $macro_names {
-        set file [open $lib_dir/$macro.lib]
-        set text [read $file]
-        close $file
-        set delay [format %.3f [expr {[dict get $sram_insertion_macros $macro] / 1000.0}]]
-        set arcs ""
-        foreach type {max_clock_tree_path min_clock_tree_path} {
-            append arcs "\n        timing() {\n            timing_type : $type ;\n            timing_sense : positive_unate ;\n"
-            append arcs "            cell_rise(scalar) { values (\"$delay\") ; }\n            cell_fall(scalar) { values (\"$delay\") ; }\n        }"
-        }
-        if {[regsub {(\n\s*pin\(clk\)\s*\{)} $text "\\1$arcs" text] != 1} {
-            error "cts: $macro.lib has no single clk pin"
-        }
-        set file [open $views_dir/$macro.lib w]
-        puts -nonewline $file $text
-        close $file
-        lappend macro_libs $views_dir/$macro.lib
-        puts "cts: $macro clock insertion delay $delay ns for the tree builder"
-    }
-}
-
 read_stage 3_place
 read_constraints
 set_parasitics
 puts "cts: padding [pad_cells] cell masters"
 set block [ord::get_db_block]
-
-# Check each SRAM's own insertion delay against the copy of its macro's view
-# The tree builder reads the delay from the macro's Liberty cell, so every instance of one macro gets the
-# same value until each has a view of its own.
-if {$early_sram_clocks} {
-    set sram_insertion {}
-    set srams {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set name [string map {\\ {}} [$inst getName]]
-        set macro [[$inst getMaster] getName]
-        set value [dict get $sram_insertion_macros $macro]
-        if {[dict exists $sram_insertion_instances $name]} {
-            set value [dict get $sram_insertion_instances $name]
-        }
-        if {$value != [dict get $sram_insertion_macros $macro]} {
-            error "cts: $name asks for $value ps, but the view of $macro gives every instance [dict get $sram_insertion_macros $macro] ps"
-        }
-        dict set sram_insertion [$inst getName] $value
-        lappend srams $name
-    }
-    foreach name [dict keys $sram_insertion_instances] {
-        if {$name ni $srams} {
-            error "cts: no SRAM instance $name for its insertion delay"
-        }
-    }
-}
 
 # Upsize the clock gates, which drive whole subtrees
 # An ICGx1 at the root of a 200-sink subtree left 120 ps of skew at the fast corner, ICGx4 about 85.
@@ -83,11 +20,97 @@ foreach inst [$block getInsts] {
 puts "cts: upsized $upsized clock gates to ICGx4"
 detailed_placement
 
+# Give each SRAM an insertion delay of its own for the tree builder
+# The builder's latency balancing pads each SRAM clock pin up to the register latency, which leaves the
+# SRAM inputs short of their 50 ps hold. With a clock tree path on the macro's clk pin it stops that much
+# earlier. It reads the path from the macro's Liberty cell, so each SRAM is swapped to a copy of its master
+# and cell under a name of its own while the tree is built, and back to the kit's master before the
+# repair. The timer leaves a clock tree path out of propagated clocks, so the repair times the SRAMs as
+# sign-off does. The values are in ps at the slow corner, where the balancer works.
+# Banks 0 to 3 and u_base take the most that keeps them below the latest register subtree in the balancer's
+# log (u_history/buffer[0], 364.9 ps). Any more moves its target and adds a delay buffer ahead of every
+# register, while these five SRAMs have no delay buffer to give up and come no earlier.
+if {$early_sram_clocks} {
+    set sram_insertion {
+        {bank\[0\].u_bank/u_table.u_macro} 53
+        {bank\[1\].u_bank/u_table.u_macro} 66
+        {bank\[2\].u_bank/u_table.u_macro} 68
+        {bank\[3\].u_bank/u_table.u_macro} 56
+        {bank\[4\].u_bank/u_table.u_macro} 70
+        {bank\[5\].u_bank/u_table.u_macro} 70
+        {bank\[6\].u_bank/u_table.u_macro} 70
+        u_base/u_table.u_macro 87
+        u_fast/u_table.u_macro 100
+        u_history/u_checkpoint.u_macro 75
+    }
+    set views_dir $results_dir/cts_views
+    file mkdir $views_dir
+    set kit_masters {}
+    foreach {name delay} $sram_insertion {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "cts: no SRAM $name"
+        }
+        set macro [[$inst getMaster] getName]
+        set copy ${macro}_cts[expr {[llength $kit_masters] / 2}]
+
+        # Copy the physical view under the new name
+        set file [open $lef_dir/$macro.lef]
+        set text [string map [list $macro $copy] [read $file]]
+        close $file
+        set file [open $views_dir/$copy.lef w]
+        puts -nonewline $file $text
+        close $file
+        read_lef -library $views_dir/$copy.lef
+
+        # Copy the timing view with the clock tree path on clk
+        set file [open $lib_dir/$macro.lib]
+        set text [string map [list $macro $copy] [read $file]]
+        close $file
+        set value [format %.3f [expr {$delay / 1000.0}]]
+        set arcs ""
+        foreach type {max_clock_tree_path min_clock_tree_path} {
+            append arcs "\n        timing() {\n            timing_type : $type ;\n            timing_sense : positive_unate ;\n"
+            append arcs "            cell_rise(scalar) { values (\"$value\") ; }\n            cell_fall(scalar) { values (\"$value\") ; }\n        }"
+        }
+        if {[regsub {(\n\s*pin\(clk\)\s*\{)} $text "\\1$arcs" text] != 1} {
+            error "cts: $macro.lib has no single clk pin"
+        }
+        set file [open $views_dir/$copy.lib w]
+        puts -nonewline $file $text
+        close $file
+        foreach corner {slow fast} {
+            read_liberty -corner $corner $views_dir/$copy.lib
+        }
+
+        lappend kit_masters $inst [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster $copy]
+        puts "cts: $name clock insertion delay $value ns for the tree builder"
+    }
+
+    # Log the balancer's sink arrivals and delay buffer chains
+    # The values above hold only while every SRAM's arrival plus its value stays below the latest register
+    # subtree in these lines. One of them has a bad format, so the log holds a harmless LOG ERROR line.
+    set_debug_level CTS "insertion delay" 3
+}
+
 estimate_parasitics -placement
 
 # Build the tree
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets
+
+# Give the SRAMs the kit's masters back and drop the copies
+if {$early_sram_clocks} {
+    foreach {inst master} $kit_masters {
+        $inst swapMaster $master
+    }
+    foreach lib [[ord::get_db] getLibs] {
+        if {[regexp {_cts\d+$} [$lib getName]]} {
+            odb::dbLib_destroy $lib
+        }
+    }
+}
 
 # Legalize the tree, letting buffers dropped over the checkpoint and its keep-out travel further
 detailed_placement -max_displacement {100 60}
@@ -130,20 +153,37 @@ foreach net [$block getNets] {
         }
     }
     if {[llength $far] >= 2} {
-        lappend long_leaves $far
+        lappend long_leaves [list $driver $far]
     }
 }
 set split 0
-foreach far $long_leaves {
+foreach leaf $long_leaves {
+    lassign $leaf driver far
     set pins {}
     set sum_x 0
     set sum_y 0
+    set sram_pins 0
     foreach load $far {
         lassign $load iterm x y
         lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         incr sum_x $x
         incr sum_y $y
+        incr sram_pins [[[$iterm getInst] getMaster] isBlock]
     }
+
+    # Hang far SRAM clock pins on the net that feeds their leaf buffer before they are split off
+    # Each SRAM clock pin is 25 fF, so a split buffer below the leaf buffer would put two such heavily loaded
+    # stages ahead of the far SRAMs where the builder balanced one. With early SRAM clocks, banks 0 and 1
+    # came 60 ps behind banks 2 and 3 at SS that way.
+    if {$early_sram_clocks && $sram_pins == [llength $far]} {
+        set upper [[[$driver getInst] findITerm A] getNet]
+        foreach load $far {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $upper
+        }
+    }
+
     set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
     insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] -load_pins $pins -location $location \
         -buffer_name clkbuf_split_$split -net_name clknet_split_$split
