@@ -551,6 +551,17 @@ buffer after legalization, which keeps the clock-pin slew under the 60 ps
 limit at TT. The update engine's training registers need this, because they
 are spread along the tables that they write.
 
+With the flow setting ``EARLY_SRAM_CLOCKS=1``, which the next release
+uses, the SRAM clock pins are balanced ahead of the registers. The tree builder
+reads copies of the SRAM views with an insertion delay on ``clk``, which
+``flow/cts.tcl`` sets for each SRAM, and leaves that much delay out of each
+SRAM's branch. No SRAM's arrival plus its value may exceed the latest register
+subtree in the balancer's log, or every register gets a delay buffer more.
+Far SRAM clock pins are split off beside their leaf buffer rather than below
+it. The SRAM inputs then meet their hold with few buffers and give up the
+same amount of setup, and the read paths gain it. In run ``hold-2`` the SRAM
+clocks came 19 to 46 ps ahead of the mean register latency at FF.
+
 The period is 1,176 ps at the slow corner (SS, 0.63 V, 100 C), with 35 ps of
 setup uncertainty and 5% derate on cells and nets. The macros' timing views
 are typical only, so they are derated by 10%, and every figure that rests on

@@ -130,3 +130,13 @@ the core area. A dash means the stage was not reached.
      - \-
      - 32,070
      - :doc:`shift-1`
+   * - hold-2
+     - 7
+     - global routing
+     - 20.2
+     - 0
+     - 5.5
+     - 0
+     - \-
+     - 32,070
+     - :doc:`hold-2`
