@@ -1,13 +1,16 @@
 hold-2: SRAM insertion delays per instance
 ==========================================
 
-Attempt 2 of ``hold-1`` (commit ``065f004``) gave the tree builder one
+Attempt 2 of ``hold-1`` (the trial flow of ``spares-1`` and ``hold-1``) gave the tree builder one
 insertion delay per SRAM type: 70 ps for ``fakeram_256x128``, 100 ps for
 ``fakeram_256x64`` and 75 ps for ``fakeram7_64x256``, at SS. It left two side
 effects. Banks 0 and 1 came only 26 ps ahead of the mean register latency at
 FF while banks 2 and 3 came 58 to 64 ps ahead, and the register root took an
 eighth delay buffer, which raised the mean register latency at SS from 320.6
-to 337.1 ps. These runs traced both and changed ``flow/cts.tcl``.
+to 337.1 ps. These runs traced both and changed ``flow/cts.tcl``. Trial 2
+is the flow's ``EARLY_SRAM_CLOCKS=1`` since commit ``637da28``, which rebuilt
+its ``4_1_tree`` and ``4_cts`` databases byte for byte with all three flow
+settings on.
 
 Each run started from a copy of attempt 2's build up to placement and redid
 only the clock tree and global routing on 6 threads (``make NUM_THREADS=6
@@ -111,7 +114,7 @@ u_base came 128.6 ps ahead at SS for the 100 ps asked.
 Changes
 -------
 
-Insertion delays per instance (commit ``e4f336f``). The builder reads the
+Insertion delays per instance. The builder reads the
 clock tree path from the macro's Liberty cell, so each SRAM is swapped to a
 copy of its master and cell, under a name of its own, while the tree is
 built, and back to the kit's master before the repair. The copies are
@@ -120,7 +123,7 @@ database. With attempt 2's value for every SRAM the tree and the repaired
 database held the same instances, places and connections as attempt 2, and
 the same 671 hold buffers.
 
-Trial 1 (commit ``d46cbab``) gave the five SRAMs of the table above the most
+Trial 1 gave the five SRAMs of the table above the most
 that keeps them below the latest register subtree, and kept attempt 2's
 values elsewhere:
 
@@ -141,7 +144,7 @@ The register root went back to seven delay buffers. Banks 0 and 1, whose
 place the value does not change, then came only 17 ps ahead at FF, and 9 of
 their inputs missed the hold margin before the repair (10 buffers).
 
-Trial 2 (commit ``97bc687``) keeps trial 1's values and moves far SRAM clock
+Trial 2 keeps trial 1's values and moves far SRAM clock
 pins onto the net that feeds their leaf buffer before they are split off.
 Banks 0 and 1 then sit one buffer below ``max_length4597`` like banks 2 and
 3. That buffer's added wire slows the leaf buffer of banks 2 and 3 as well,
