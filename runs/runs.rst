@@ -140,3 +140,13 @@ the core area. A dash means the stage was not reached.
      - \-
      - 32,070
      - :doc:`hold-2`
+   * - route-n7-5
+     - 7
+     - GDS, sign-off (fails on 3 router violations)
+     - 12.3
+     - 0
+     - 8.0
+     - 0
+     - 3
+     - 32,070
+     - :doc:`route-n7-5`
