@@ -68,6 +68,9 @@ What followed
 
 ``hold-2`` traced the eighth delay buffer and the late banks 0 and 1 of
 this tree and changed the tree, so the next full build is of that flow. The
-three end-of-line violations are left to a mend step after the second
-route, which routes again the nets in a window around each violation with
-every other net held.
+three end-of-line violations were given to a trial mend step on a copy of
+the routed database: it unrouted the 311 signal nets with a wire within
+1.5 um of a violation and held the other 31,466 nets as special wiring, with
+5 nm guards on the 427 nearest. The router started that session with 1,823
+violations and stood at 272 from its eighth to its twelfth pass, so the
+session was stopped and the step is not in the flow.
