@@ -48,6 +48,9 @@ Port skew at SS (ps)                37.6           35.9
 Static IR drop                      1.27%          1.26%
 Power on the workload (mW)          50.4           50.3
 Hold buffers, all repairs           3,680          723
+Bank 3 SRAM input setup at SS (ps)  97.4           75.6
+``u_base`` SRAM read hold at SS     193.4          15.4
+(ps)
 Logic cells                         33,542         30,580
 Spare cells and their tie cells     \-             260 and 26
 Router violations                   0              3
@@ -55,6 +58,11 @@ Conformance                         0/0/0          0/0/0
 Scan timing in shift mode           \-             PASS at SS,
                                                    TT and FF
 =================================== ============== ==============
+
+The SRAM margins are read from the sign-off's records, which keep the worst
+path of each endpoint, so a read path counts where it is its endpoint's worst.
+The early ``u_base`` clock leaves its read paths 15.4 ps of hold at SS, the
+smallest SRAM margin of this layout.
 
 The hold buffers by class (``make hold-classes`` on this build) are 1 at
 SRAM inputs, 182 at scan inputs, 485 on port paths, 12 on SRAM read paths
