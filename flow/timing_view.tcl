@@ -77,18 +77,11 @@ if {$step eq "model"} {
         puts "views: derates left out on request"
     }
 }
-set session_sdc $views_dir/${step}_${mode}_$corner.sdc
-set file [open $session_sdc w]
-puts -nonewline $file $text
-close $file
-set ::clock_tree_built 1
-tee -quiet -variable messages [list read_sdc $session_sdc]
-if {[regexp {\[(WARNING|ERROR) [^\n]*} $messages line]} {
-    error "views: $session_sdc: $line"
-}
-set_propagated_clock [all_clocks]
 
-# Read the parasitics
+# Read the parasitics, then the constraints, then the parasitics again
+# The budgets' reference pin is the register nearest the mean clock arrival when the constraints are
+# read, so the parasitics come first, as in the sign-off's sessions. The constraints' port loads reach
+# the timer only once the parasitics are read again.
 # The model step leaves out the RC of the net behind the clk pin and puts its wire capacitance on the net
 # instead, as a top-level timer sees the view's pin. The difference to the flat timing is made up below.
 set spef $views_dir/$design_name.spef
@@ -121,11 +114,26 @@ if {$step eq "model"} {
     if {$wire_capacitance eq ""} {
         error "views: no parasitics of $clock_net_name in $views_dir/$design_name.spef"
     }
+    set clock_wire_load [expr {$wire_capacitance * 1000.0}]
 }
 read_spef $spef
 if {$step eq "model"} {
-    set_load [expr {$wire_capacitance * 1000.0}] [get_nets $clock_net_name]
-    puts "views: clk net lumped at [expr {$wire_capacitance * 1000.0}] fF of wire"
+    set_load $clock_wire_load [get_nets $clock_net_name]
+}
+set session_sdc $views_dir/${step}_${mode}_$corner.sdc
+set file [open $session_sdc w]
+puts -nonewline $file $text
+close $file
+set ::clock_tree_built 1
+tee -quiet -variable messages [list read_sdc $session_sdc]
+if {[regexp {\[(WARNING|ERROR) [^\n]*} $messages line]} {
+    error "views: $session_sdc: $line"
+}
+set_propagated_clock [all_clocks]
+read_spef $spef
+if {$step eq "model"} {
+    set_load $clock_wire_load [get_nets $clock_net_name]
+    puts "views: clk net lumped at $clock_wire_load fF of wire"
 }
 
 set clock_period [get_property [get_clocks clk] period]
@@ -367,7 +375,6 @@ foreach load $loads {
                     continue
                 }
                 lappend delays($port,$kind,$edge) [ps [expr {[$end data_arrival_time] - $clock}]]
-                if {$port eq "fast_slot[1]" && $edge eq "rise" && $load == 5.0 && $kind eq "late"} { report_net {fast_slot[1]}; report_parasitic_annotation }
                 lappend output_slews($port,$kind,$edge) [ps [expr {[get_property $pin slew_${side}_$edge] * 1e-12}]]
             }
         }

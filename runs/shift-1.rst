@@ -197,10 +197,12 @@ Not run, and open
   flops' ``D`` pins, although ``D`` is not captured while ``SE`` is 1. They
   pass, and are pessimistic only.
 * The timing views read the constraints before the parasitics, so their
-  budgets refer to another register than the sign-off's (at SS in
+  budgets referred to another register than the sign-off's (at SS in
   functional mode ``u_fast/train_row[23]`` against the sign-off's
-  ``u_history/buffer[3].entry_data[162]``). The views' arcs count from the
-  ``clk`` pin and the model check compares like with like, so the arcs do not
-  depend on that choice, but the flat slacks of ``make views`` differ from the
-  sign-off's by the difference of the two registers' arrivals. This was not
-  changed here.
+  ``u_history/buffer[3].entry_data[162]``). ``flow/timing_view.tcl`` now
+  reads the parasitics, then the constraints, then the parasitics again, as
+  the sign-off does, and its reference registers at SS, TT and FF are the
+  sign-off's. Run on the release database, the six model checks pass and
+  every arc of the functional views is the released one within 0.0001 ps,
+  since the arcs count from the ``clk`` pin. ``make scan-timing`` reads the
+  parasitics again after the constraints too, and its figures did not move.

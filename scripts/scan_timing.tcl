@@ -63,9 +63,10 @@ if {$block eq "NULL"} {
 }
 say "$database at $corner with the [dict get {test {test mode copies of the} kit {kit's}} $liberty] sequential libraries"
 
-# Read the parasitics and the shift constraints
+# Read the parasitics, the shift constraints and the parasitics again
 # The parasitics come first, as in the sign-off's sessions, because the budgets' reference pin is the
-# register nearest the mean clock arrival when the constraints are read.
+# register nearest the mean clock arrival when the constraints are read. The constraints' port loads
+# reach the timer only once the parasitics are read again.
 if {[catch {read_spef $spef} message]} {
     fail "cannot read $spef: $message"
 }
@@ -75,6 +76,7 @@ if {[regexp {\[(WARNING|ERROR) [^\n]*} $messages line]} {
     fail "$constraints: $line"
 }
 set_propagated_clock [all_clocks]
+read_spef $spef
 if {$case ne ""} {
     if {![file exists $case]} {
         fail "no case file $case"
