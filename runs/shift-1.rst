@@ -171,7 +171,7 @@ in ``build/flow/reports/scan_timing_*.txt``.
 Shift views
 -----------
 
-``make views`` by this commit on the release database took 5.6 minutes
+``make views`` at commit ``d68b4d1`` on the release database took 5.6 minutes
 (six sessions side by side). The functional views came out byte for byte
 as released, since the copy changes nothing with ``scan_en`` low. The shift
 views now carry 920 port arcs at each corner (286 setup, 286 hold, 174 late
