@@ -11,12 +11,14 @@ NUM_THREADS ?= 8
 export NUM_THREADS
 
 # Flow settings, each 0 or 1 and off by default: spare cell clusters at placement, early SRAM clocks at
-# the clock tree, decaps at global routing. Each enters the input hash of the stages that it changes.
+# the clock tree, padding around the clock trunk's cells from the clock tree on, decaps at global
+# routing. Each enters the input hash of the stages that it changes.
 SPARE_CELLS ?= 0
 EARLY_SRAM_CLOCKS ?= 0
+TRUNK_PADDING ?= 0
 DECAP_CELLS ?= 0
-export SPARE_CELLS EARLY_SRAM_CLOCKS DECAP_CELLS
-$(foreach setting,SPARE_CELLS EARLY_SRAM_CLOCKS DECAP_CELLS,\
+export SPARE_CELLS EARLY_SRAM_CLOCKS TRUNK_PADDING DECAP_CELLS
+$(foreach setting,SPARE_CELLS EARLY_SRAM_CLOCKS TRUNK_PADDING DECAP_CELLS,\
 	$(if $(filter-out 0 1,$($(setting)))$(filter-out 1,$(words $($(setting)))),$(error $(setting) must be 0 or 1, not '$($(setting))')))
 
 # Yosys's abc hangs with a long temporary path.
@@ -90,19 +92,19 @@ $(FLOW)/3_place.odb: $(STAMPS)/place.hash
 place: $(FLOW)/3_place.odb
 
 # Clock tree
-CTS_INPUTS := $(FLOW)/3_place.odb $(COMMON) flow/cts.tcl constraints/func.sdc
+CTS_INPUTS := $(FLOW)/3_place.odb $(COMMON) flow/cts.tcl flow/clock_trunk.tcl constraints/func.sdc
 $(STAMPS)/cts.hash: $(FLOW)/3_place.odb FORCE
-	$(call stamp,$(CTS_INPUTS),EARLY_SRAM_CLOCKS)
+	$(call stamp,$(CTS_INPUTS),EARLY_SRAM_CLOCKS TRUNK_PADDING)
 $(FLOW)/4_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log | grep -E "^(cts|flow):"
 	REPORT_STAGE=4_cts $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/4_cts_report.log | grep -E "^report:"
 cts: $(FLOW)/4_cts.odb
 
 # Global routing, decaps and pin access
-GROUTE_INPUTS := $(FLOW)/4_cts.odb $(COMMON) flow/tracks.tcl flow/global_route.tcl constraints/func.sdc \
+GROUTE_INPUTS := $(FLOW)/4_cts.odb $(COMMON) flow/tracks.tcl flow/clock_trunk.tcl flow/global_route.tcl constraints/func.sdc \
 	$(if $(filter 1,$(DECAP_CELLS)),flow/decap_cells.tcl)
 $(STAMPS)/groute.hash: $(FLOW)/4_cts.odb FORCE
-	$(call stamp,$(GROUTE_INPUTS),DECAP_CELLS)
+	$(call stamp,$(GROUTE_INPUTS),DECAP_CELLS TRUNK_PADDING)
 $(FLOW)/5_1_global_route.odb: $(STAMPS)/groute.hash
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log | grep -E "^(route|flow):"
 
@@ -132,7 +134,7 @@ route: $(FLOW)/5_route_repair.odb
 REPAIR_INPUTS := $(FLOW)/5_route.odb $(COMMON) flow/tracks.tcl flow/clock_trunk.tcl flow/route_repair.tcl \
 	flow/detail_route.tcl constraints/func.sdc
 $(STAMPS)/repair.hash: $(FLOW)/5_route.odb FORCE
-	$(call stamp,$(REPAIR_INPUTS))
+	$(call stamp,$(REPAIR_INPUTS),TRUNK_PADDING)
 $(FLOW)/5_route_repair.odb: $(STAMPS)/repair.hash
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_4_repaired.log | grep -E "^(route|flow):"
 	ROUTE_INPUT=5_4_repaired ROUTE_OUTPUT=5_route_repair $(OPENROAD) flow/detail_route.tcl 2>&1 \

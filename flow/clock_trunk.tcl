@@ -42,6 +42,23 @@ proc trunk_nets {port} {
     return $trunk
 }
 
+# Pad every cell on a clock trunk net by the given sites on each side, and return their number
+# A trunk buffer's pin escapes on M2 over its neighbour on its way up to M6, and the neighbour's pins
+# then had no room for their own wires. The same short between two bank 5 nets beside
+# clkbuf_3_6_0_bank[5].u_bank/train_clock stopped the router in three full routes.
+proc pad_trunk_cells {sites} {
+    set insts {}
+    foreach net [trunk_nets clk] {
+        foreach iterm [$net getITerms] {
+            dict set insts [[$iterm getInst] getName] [$iterm getInst]
+        }
+    }
+    dict for {name inst} $insts {
+        dpl::set_padding_inst $inst $sites $sites
+    }
+    return [dict size $insts]
+}
+
 # Return a point of a master in block coordinates
 proc placed_point {inst x y} {
     set transform [$inst getTransform]

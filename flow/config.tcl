@@ -111,6 +111,8 @@ set spare_cells [flow_setting SPARE_CELLS]
 
 # Clock tree
 set early_sram_clocks [flow_setting EARLY_SRAM_CLOCKS]
+set trunk_padding [flow_setting TRUNK_PADDING]
+set trunk_padding_sites 3
 
 # Global routing
 set decap_cells [flow_setting DECAP_CELLS]

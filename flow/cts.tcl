@@ -1,5 +1,6 @@
 # Mannheim-BPU clock tree
 source flow/load.tcl
+source flow/clock_trunk.tcl
 
 read_stage 3_place
 read_constraints
@@ -112,7 +113,10 @@ if {$early_sram_clocks} {
     }
 }
 
-# Legalize the tree, letting buffers dropped over the checkpoint and its keep-out travel further
+# Pad the trunk's cells, then legalize the tree, letting buffers dropped over the checkpoint and its keep-out travel further
+if {$trunk_padding} {
+    puts "cts: padding [pad_trunk_cells $trunk_padding_sites] clock trunk cells by $trunk_padding_sites sites"
+}
 detailed_placement -max_displacement {100 60}
 check_placement -verbose
 

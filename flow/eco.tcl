@@ -1,6 +1,7 @@
 # Mannheim-BPU ECO round
 source flow/load.tcl
 source flow/tracks.tcl
+source flow/clock_trunk.tcl
 set start_stage [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "6_final"}]
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "7_eco"}]
 if {![info exists ::env(ECO_EDITS)] || ![file exists $::env(ECO_EDITS)]} {
@@ -42,6 +43,9 @@ global_route -start_incremental
 puts "eco: applying $::env(ECO_EDITS)"
 source $::env(ECO_EDITS)
 puts "eco: padding [pad_cells] cell masters"
+if {$trunk_padding} {
+    puts "eco: padding [pad_trunk_cells $trunk_padding_sites] clock trunk cells by $trunk_padding_sites sites"
+}
 detailed_placement
 check_placement -verbose
 foreach inst $locked {

@@ -1,12 +1,16 @@
 # Mannheim-BPU global routing
 source flow/load.tcl
 source flow/tracks.tcl
+source flow/clock_trunk.tcl
 read_stage 4_cts
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_parasitics
 puts "route: padding [pad_cells] cell masters"
+if {$trunk_padding} {
+    puts "route: padding [pad_trunk_cells $trunk_padding_sites] clock trunk cells by $trunk_padding_sites sites"
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 

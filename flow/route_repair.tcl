@@ -37,6 +37,9 @@ repair_timing -hold -hold_margin 8
 
 # Legalize only the new and resized cells, keeping the padding
 puts "route: padding [pad_cells] cell masters"
+if {$trunk_padding} {
+    puts "route: padding [pad_trunk_cells $trunk_padding_sites] clock trunk cells by $trunk_padding_sites sites"
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {

@@ -150,3 +150,13 @@ the core area. A dash means the stage was not reached.
      - 3
      - 32,070
      - :doc:`route-n7-5`
+   * - route-n7-6
+     - 7
+     - GDS, sign-off (fails on one short and three trunk segments)
+     - 18.4
+     - 0
+     - 5.8
+     - 0
+     - 1
+     - 32,070
+     - :doc:`route-n7-6`
