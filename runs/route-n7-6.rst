@@ -84,11 +84,44 @@ cells, so none is stated. The sign-off counts 30,719 placed cells, the
 spares and their tie cells included. Power and IR drop rest on the SRAMs'
 stated power and typical-only views, so both are estimates.
 
+Trunk padding trial
+-------------------
+
+``TRUNK_PADDING=1`` pads every cell on a trunk net (675 at the clock tree,
+678 at global routing) by three sites on each side, so that a trunk pin's
+escape lies over free sites. Its first build, with the other three settings
+on and on 6 threads from an empty folder at commit ``e347ef7``, reached the
+second detailed route before this record was written. The placement is the
+same as above, and the later figures are the flow's own:
+
+=================================== ============== ==============
+Figure                              route-n7-6     Trunk padding
+=================================== ============== ==============
+Tree, setup / hold (ps)             +12.6 / +9.8   +12.4 / +8.8
+Global routing, setup / hold (ps)   +20.1 / +7.6   +21.2 / +5.6
+Decaps                              4,262          4,218
+First detailed route, markers       4              2
+First detailed route, minutes       46             30
+Routed, before repair, setup /      +34.4 / +2.7   +39.4 / -3.8
+hold (ps)
+=================================== ============== ==============
+
+The first route ended with two markers of one wire
+(``bank[0].u_bank/_0992_``) against a trunk guard at (24.44, 70.87) um on
+M2, which go with the guards. Nothing was left at the bank 5 spot, so the
+padding cleared the cause of the short there. The trunk's walls and mend
+passes again left three violations to route again, and a count of the
+trunk's own shapes off M6 and M7 on the trunk stage found two over 0.5 um
+(0.567 um on M3 at a pin of ``clk_regs`` and 0.536 um on M5 at
+``bank[1].u_bank/result_clock``). Conformance was not run on this build, so
+those segments are expected to fail it as in ``route-n7-6``. The second
+route, sign-off and own checks were not reached.
+
 What follows
 ------------
 
 The short and the three trunk segments stop this layout from being
-released. ``TRUNK_PADDING=1`` pads every cell on a trunk net by three sites
-on each side from the clock tree stage on, so that a trunk pin's escape
-lies over free sites; its first full build was started from this run's
-settings and had not finished routing when this record was written.
+released. The trunk padding removes the short at its cause, as far as the
+first route shows. The trunk segments need the walls and mend passes of the
+trunk stage to keep every reroute within 0.5 um of a pin, which they did for
+``route-n7-4`` but not here.
