@@ -90,8 +90,9 @@ Trunk padding trial
 ``TRUNK_PADDING=1`` pads every cell on a trunk net (675 at the clock tree,
 678 at global routing) by three sites on each side, so that a trunk pin's
 escape lies over free sites. Its first build, with the other three settings
-on and on 6 threads from an empty folder at commit ``e347ef7``, reached the
-second detailed route before this record was written. The placement is the
+on and on 6 threads from an empty folder with the flow of commit
+``e347ef7``, reached the second detailed route before this record was
+written. The placement is the
 same as above, and the later figures are the flow's own:
 
 =================================== ============== ==============
@@ -114,7 +115,7 @@ passes again left three violations to route again, and a count of the
 trunk's own shapes off M6 and M7 on the trunk stage found two over 0.5 um
 (0.567 um on M3 at a pin of ``clk_regs`` and 0.536 um on M5 at
 ``bank[1].u_bank/result_clock``). Conformance was not run on this build, so
-those segments are expected to fail it as in ``route-n7-6``. The second
+whether they fail it, as three did in ``route-n7-6``, is not known. The second
 route, sign-off and own checks were not reached.
 
 What follows
