@@ -114,10 +114,15 @@ TRUNK_INPUTS := $(FLOW)/5_1_global_route.odb $(COMMON) flow/tracks.tcl flow/cloc
 $(STAMPS)/trunk.hash: $(FLOW)/5_1_global_route.odb FORCE
 	$(call stamp,$(TRUNK_INPUTS))
 $(FLOW)/5_2_clock_trunk.odb: $(STAMPS)/trunk.hash
+	rm -f $@ $(FLOW)/5_2_trunk_mend_*.odb $(FLOW)/reports/5_2_trunk_mend_*
 	TRUNK_PASS=walls $(OPENROAD) flow/route_trunk.tcl 2>&1 | tee $(LOGS)/5_2_trunk_walls.log \
 		| grep -E "^(clock trunk|tracks|flow):"
-	TRUNK_PASS=mend $(OPENROAD) flow/route_trunk.tcl 2>&1 | tee $(LOGS)/5_2_clock_trunk.log \
-		| grep -E "^(clock trunk|tracks|flow):"
+	for round in 1 2 3; do \
+		TRUNK_PASS=mend TRUNK_ROUND=$$round $(OPENROAD) flow/route_trunk.tcl 2>&1 \
+			| tee $(LOGS)/5_2_clock_trunk$$([ $$round = 1 ] || echo _$$round).log | grep -E "^(clock trunk|tracks|flow):"; \
+		[ -f $@ ] && break; \
+		[ -f $(FLOW)/5_2_trunk_mend_$$round.odb ] || exit 1; \
+	done; [ -f $@ ]
 
 # Every other net in detail, with the trunk held
 ROUTE_INPUTS := $(FLOW)/5_2_clock_trunk.odb $(COMMON) flow/tracks.tcl flow/clock_trunk.tcl flow/detail_route.tcl \

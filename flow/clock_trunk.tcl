@@ -360,6 +360,52 @@ proc routed_shapes {net} {
     return $shapes
 }
 
+# Return the wire segments of nets off the given layers that run longer than a limit in database units
+# Each is {NET LAYER XMIN YMIN XMAX YMAX LENGTH}, the length measured along the segment between its end
+# points, as the conformance check measures it. A via stack's pads and access jogs stay well under 0.5 um.
+proc long_segments {nets kept_layers limit} {
+    set segments {}
+    foreach net $nets {
+        foreach shape [routed_shapes $net] {
+            if {[lindex $shape 0] ne "rect"} {
+                continue
+            }
+            lassign $shape kind layer xmin ymin xmax ymax
+            set width [expr {$xmax - $xmin}]
+            set height [expr {$ymax - $ymin}]
+            set length [expr {max($width, $height) - min($width, $height)}]
+            if {[$layer getName] ni $kept_layers && $length > $limit} {
+                lappend segments [list $net $layer $xmin $ymin $xmax $ymax $length]
+            }
+        }
+    }
+    return $segments
+}
+
+# Put a bar across the middle of each segment on its own layer, and return the obstructions
+# A bar is as thick as a wall and reaches 0.25 um to each side, over several tracks, so that a rerouted
+# wire can run at most half the segment's length on that layer from either end.
+proc segment_bars {segments} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set half [expr {round(0.04 * $dbu)}]
+    set reach [expr {round(0.25 * $dbu)}]
+    set obstructions {}
+    foreach segment $segments {
+        lassign $segment net layer xmin ymin xmax ymax
+        set x [expr {($xmin + $xmax) / 2}]
+        set y [expr {($ymin + $ymax) / 2}]
+        if {$xmax - $xmin > $ymax - $ymin} {
+            lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x - $half}] [expr {$y - $reach}] \
+                [expr {$x + $half}] [expr {$y + $reach}]]
+        } else {
+            lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x - $reach}] [expr {$y - $half}] \
+                [expr {$x + $reach}] [expr {$y + $half}]]
+        }
+    }
+    return $obstructions
+}
+
 # Cover the routed shapes of nets on the given layers with obstructions grown by a margin, and return them
 # The detailed router holds routed nets to the corner-to-corner spacing (20 nm on M2 and M3) but not
 # held special wiring, so a frozen trunk met 19 signal wires corner to corner. Grown by the margin, the
