@@ -10,13 +10,14 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 export NUM_THREADS
 
-# Flow settings, each 0 or 1 and off by default: spare cell clusters at placement, early SRAM clocks at
+# Flow settings, each 0 or 1 and on by default: spare cell clusters at placement, early SRAM clocks at
 # the clock tree, padding around the clock trunk's cells from the clock tree on, decaps at global
-# routing. Each enters the input hash of the stages that it changes.
-SPARE_CELLS ?= 0
-EARLY_SRAM_CLOCKS ?= 0
-TRUNK_PADDING ?= 0
-DECAP_CELLS ?= 0
+# routing. Each enters the input hash of the stages that it changes. With all four at 0 the stages
+# up to global routing run the commands of release 1.0.1.
+SPARE_CELLS ?= 1
+EARLY_SRAM_CLOCKS ?= 1
+TRUNK_PADDING ?= 1
+DECAP_CELLS ?= 1
 export SPARE_CELLS EARLY_SRAM_CLOCKS TRUNK_PADDING DECAP_CELLS
 $(foreach setting,SPARE_CELLS EARLY_SRAM_CLOCKS TRUNK_PADDING DECAP_CELLS,\
 	$(if $(filter-out 0 1,$($(setting)))$(filter-out 1,$(words $($(setting)))),$(error $(setting) must be 0 or 1, not '$($(setting))')))
