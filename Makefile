@@ -134,7 +134,7 @@ $(FLOW)/5_route.odb: $(STAMPS)/route.hash
 	ROUTE_INPUT=5_2_clock_trunk ROUTE_OUTPUT=5_route $(OPENROAD) flow/detail_route.tcl 2>&1 \
 		| tee $(LOGS)/5_route.log | grep -E "^(route|tracks|flow):"
 	REPORT_STAGE=5_route $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/5_route_report.log | grep -E "^report:"
-route: $(FLOW)/5_route_repair.odb
+route: $(FLOW)/5_route_mend.odb
 
 # Hold and setup repair on the routed design
 REPAIR_INPUTS := $(FLOW)/5_route.odb $(COMMON) flow/tracks.tcl flow/clock_trunk.tcl flow/route_repair.tcl \
@@ -147,9 +147,17 @@ $(FLOW)/5_route_repair.odb: $(STAMPS)/repair.hash
 		| tee $(LOGS)/5_route_repair.log | grep -E "^(route|tracks|flow):"
 	REPORT_STAGE=5_route_repair $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/5_route_repair_report.log | grep -E "^report:"
 
+# The signal nets at the second route's violations routed again, or the routed database unchanged
+MEND_INPUTS := $(FLOW)/5_route_repair.odb $(FLOW)/reports/5_route_repair_drc.rpt $(COMMON) flow/tracks.tcl \
+	flow/clock_trunk.tcl flow/route_mend.tcl
+$(STAMPS)/mend.hash: $(FLOW)/5_route_repair.odb FORCE
+	$(call stamp,$(MEND_INPUTS))
+$(FLOW)/5_route_mend.odb: $(STAMPS)/mend.hash
+	$(OPENROAD) flow/route_mend.tcl 2>&1 | tee $(LOGS)/5_route_mend.log | grep -E "^(mend|flow):"
+
 # Fill, netlist and GDS
-GDS_INPUTS := $(FLOW)/5_route_repair.odb $(COMMON) flow/finish.tcl flow/gds.py
-$(STAMPS)/gds.hash: $(FLOW)/5_route_repair.odb FORCE
+GDS_INPUTS := $(FLOW)/5_route_mend.odb $(COMMON) flow/finish.tcl flow/gds.py
+$(STAMPS)/gds.hash: $(FLOW)/5_route_mend.odb FORCE
 	$(call stamp,$(GDS_INPUTS),DECAP_CELLS)
 $(FLOW)/6_final.gds: $(STAMPS)/gds.hash
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log | grep -E "^(finish|flow):"
@@ -269,7 +277,7 @@ report:
 
 # Layout picture of the latest stage
 image:
-	@stage=$$(for s in 6_final 5_route_repair 5_route 4_cts 3_place 3_1_global 2_pdn 2_floorplan; do \
+	@stage=$$(for s in 6_final 5_route_mend 5_route_repair 5_route 4_cts 3_place 3_1_global 2_pdn 2_floorplan; do \
 		if [ -f $(FLOW)/$$s.odb ]; then echo $$s; break; fi; done); \
 	IMAGE_STAGE=$$stage $(OPENROAD) flow/image.tcl 2>&1 | grep "^image:"
 

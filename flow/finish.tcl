@@ -1,6 +1,6 @@
 # Mannheim-BPU fill and views
 source flow/load.tcl
-read_stage 5_route_repair
+read_stage 5_route_mend
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
