@@ -160,3 +160,13 @@ the core area. A dash means the stage was not reached.
      - 1
      - 32,070
      - :doc:`route-n7-6`
+   * - route-n7-7
+     - 7
+     - GDS, sign-off (passes)
+     - 20.9
+     - 0
+     - 4.7
+     - 0
+     - 0
+     - 32,070
+     - :doc:`route-n7-7`

@@ -3,15 +3,15 @@ mannheim_bpu,bench_fast_latency,3
 mannheim_bpu,bench_fewest_lookups_in_4,3
 mannheim_bpu,bench_lookup_rate,0.75
 mannheim_bpu,bench_tage_latency,4
-mannheim_bpu,cell_area_um2,4601.61
+mannheim_bpu,cell_area_um2,4406.09
 mannheim_bpu,core_area_um2,32070.3
 mannheim_bpu,die_area_um2,33730.1
 mannheim_bpu,excepted_endpoints,0
 mannheim_bpu,exceptions,4
-mannheim_bpu,hold_slack_ns,0.007105
+mannheim_bpu,hold_slack_ns,0.004666
 mannheim_bpu,period_ns,1.176
-mannheim_bpu,power_mw,50.4007
-mannheim_bpu,setup_slack_ns,0.020014
+mannheim_bpu,power_mw,50.2297
+mannheim_bpu,setup_slack_ns,0.020898
 mannheim_bpu,synth_cells,26842
 mannheim_bpu,timed_endpoints,20314
-mannheim_bpu,wire_length_um,302371
+mannheim_bpu,wire_length_um,299288
