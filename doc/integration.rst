@@ -6,9 +6,9 @@ stage of each core. This page tells you how to place it, clock
 it, reset it, power it and connect it. The port behaviour is in the interface
 document and the internal rules in the specification.
 
-The figures on this page are those of run ``route-n7-4``, whose database
-release 1.0.1 (commit ``abc0499``) rebuilt byte for byte, and of the views
-that the release run of 1.0.1 built from it. ``make
+The figures on this page are those of run ``route-n7-7``, whose database
+release 1.1 rebuilt byte for byte (``runs/release-1.1.rst``), and of the
+views that the release run of 1.1 built from it. ``make
 integration-figures`` reads them from the final database (or the one named by
 ``CHECK_DATABASE``) and prints each on a line that starts with
 ``integration:``. It stops with ``integration: FAIL`` when a figure can't be
@@ -26,8 +26,11 @@ Core       253.260 x 126.630       (2.160, 2.160)
 ========== ======================= ==================================
 
 The block is a 2:1 rectangle with its long side to the south. It holds
-33,542 placed standard cells (well taps and fill not counted) and 10 SRAM
-macros.
+30,454 placed logic cells and 10 SRAM macros. Besides them it holds 260 spare
+cells with 26 tie cells in 26 clusters for metal-only fixes, 4,218 decaps,
+the well taps and the fill. The spares are named ``spare_<cluster>_<kind>``,
+carry dont_touch and have every input tied low; the README tells how to use
+one.
 
 Pins
 ----
@@ -73,23 +76,26 @@ halfway between its early and late arrival. Balance against the mean.
 Corner Earliest (ps) Midpoint,    Midpoint,    Midpoint,    Latest (ps)
                      min (ps)     mean (ps)    max (ps)
 ====== ============= ============ ============ ============ ============
-SS     171.9         184.0        250.8        291.6        319.1
-TT     127.8         136.7        186.5        220.2        243.0
-FF     103.7         110.8        150.8        183.6        203.1
+SS     139.3         148.2        253.8        288.4        317.3
+TT     107.4         114.1        188.9        214.7        237.3
+FF     90.0          95.5         152.8        178.4        198.2
 ====== ============= ============ ============ ============ ============
 
 With the constraints' driver (``BUFx2_ASAP7_75t_L``) on ``clk``, the
-midpoints counted from the clock source run from 233.9 to 341.6 ps at SS and
-from 138.0 to 205.4 ps at FF, and their spread over the flops alone is
-83.6 ps at SS and 52.5 ps at FF.
+midpoints counted from the clock source run from 198.1 to 338.3 ps at SS and
+from 123.0 to 200.4 ps at FF, and their spread over the flops alone is
+64.3 ps at SS and 40.4 ps at FF. The SRAM macros' clock pins are the
+earliest: the tree clocks them 51 to 105 ps ahead of the flops' mean
+arrival at SS and 31 to 56 ps at FF, so that their inputs meet hold with
+few buffers.
 
 Port timing
 -----------
 
 The budgets are counted from the mean clock arrival at the block's flops,
-which is 299.7 ps after ``clk`` at SS and 177.0 ps at FF. The constraints
+which is 302.8 ps after ``clk`` at SS and 179.2 ps at FF. The constraints
 take the flop nearest that mean as the reference
-(``u_update/entry[1].table_tag[73]``, at 299.8 ps at SS and 177.1 ps at
+(``u_update/entry[1].table_tag[73]``, at 302.7 ps at SS and 179.3 ps at
 FF). An input delay is therefore the time from the clock edge at that flop to
 the data at the pin, and an output delay is the time that you need from the
 pin to the next such edge. If your tree gives the fetch unit's registers the
@@ -149,7 +155,7 @@ VSS    M8    horizontal 12     0.288      10.800
 ====== ===== ========== ====== ========== ==========
 
 The sign-off run of
-``route-n7-4`` gives 50.4 mW on the workload and a static IR drop of 1.27% of
+``route-n7-7`` gives 50.2 mW on the workload and a static IR drop of 1.05% of
 the supply, against the 3% that the specification allows the block. Both
 figures are estimates, because they rest on the macros' stated power
 (1.2 mW per 256x64, 2.0 mW per 256x128 and 1.6 mW for the 64x256) and
@@ -234,8 +240,8 @@ A timer sees the ``clk`` pin as a lumped load, while the block's own net
 behind it is a distributed wire that reaches the two first clock buffers at
 slightly different times. Each view's clock-related arcs therefore carry a
 margin, which moves the early arrival of every clock pin to no later and the
-late arrival to no earlier than the flat timing gives. It is at most 6.6 ps
-late and below 1 ps early.
+late arrival to no earlier than the flat timing gives. It is at most 7.0 ps
+late and 1.0 ps early.
 
 ``make views`` times each mode and corner twice: once flat (final netlist with
 the extracted parasitics and its constraints, driver and load) and once as its
@@ -252,13 +258,12 @@ functional views without the derates and shows the check failing on them.
 ===== ===== ================================ ================================
 Mode  Arcs  Worst optimism (ps)              Worst pessimism (ps)
 ===== ===== ================================ ================================
-func  920   0.06 (hold, ``req_addr[29]``)    5.97 (hold, ``req_flush_tag[4]``)
-shift 920   0.06 (hold, ``req_addr[29]``)    5.97 (hold, ``req_flush_tag[4]``)
+func  920   0.07 (hold, ``req_addr[28]``)    6.01 (hold, ``req_flush_tag[4]``)
+shift 920   0.07 (hold, ``req_addr[28]``)    6.01 (hold, ``req_flush_tag[4]``)
 ===== ===== ================================ ================================
 
-The figures are the worst over the three corners. Those of the functional
-mode are from ``make views`` in the release run of 1.0.1, and those of the
-scan shift mode from ``make views`` in run ``shift-1`` on the same database.
+The figures are the worst over the three corners, from ``make views`` in
+the release run of 1.1.
 In scan shift mode (``test_mode`` and ``scan_en`` high, period 10,000 ps)
 the views carry an arc for every input but ``scan_en`` and ``test_mode`` and
 for every output, the scan ports included. The views and ``make
@@ -266,7 +271,7 @@ scan-timing`` read a copy of the kit's sequential Liberty in which the clock
 gate's rising edge passes with its test enable held high (``runs/shift-1.rst``).
 The shift views handed off with release 1.0.1 were built from the kit's
 Liberty as it is and lack the arcs of seven ``scan_in`` ports and every
-``scan_out`` port. ``scan_en``, ``test_mode`` and the unread inputs have no
+``scan_out`` port; those of release 1.1 have them. ``scan_en``, ``test_mode`` and the unread inputs have no
 arcs in the functional views. The parasitics are extracted once with the
 kit's rules and serve every corner.
 
@@ -288,11 +293,15 @@ Estimates and unchecked items
   do not follow.
 * One extraction serves every corner.
 * In scan shift mode every chain link and scan port is timed (``make
-  scan-timing``). On the release 1.0.1 database the smallest hold margin is
-  7.8 ps, on a chain link at FF.
+  scan-timing``). On the release 1.1 database the smallest hold margin is
+  4.7 ps at FF, from ``scan_in[6]`` to the first flop of its chain, and
+  8.5 ps on a chain link. The ``scan_in`` budgets of the Port timing
+  section apply.
 * The reset cycle counts are those of the specification and not figures of
   the layout.
 * Coupling between your wires on the reserved tracks and the block's M6 and
   M7 wiring, which includes the clock trunk, was not analysed.
-* The conformance report of ``route-n7-4`` passes with all three counts at
-  zero (``runs/route-n7-4.conformance.txt``).
+* The conformance report of ``route-n7-7`` passes with all three counts at
+  zero (``runs/route-n7-7.conformance.txt``).
+* The kit gives its decap cells no capacitance, so the block's decoupling
+  is not stated.

@@ -170,3 +170,13 @@ the core area. A dash means the stage was not reached.
      - 0
      - 32,070
      - :doc:`route-n7-7`
+   * - release-1.1
+     - 7
+     - GDS, sign-off, release 1.1 (database of route-n7-7)
+     - 20.9
+     - 0
+     - 4.7
+     - 0
+     - 0
+     - 32,070
+     - :doc:`release-1.1`
