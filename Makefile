@@ -395,6 +395,36 @@ signoff: gds views
 	$(MAKE) own-checks || { status=1; echo "signoff: an own check failed"; }; \
 	exit $$status
 
+# Release 1.2: base override disable, a metal-only ECO on the release 1.1 database
+# The patches apply to a copy of the RTL, model and testbench in build/eco/src, which also holds the
+# reference synthesis of the patched RTL for the equivalence check. build/eco/design.json names the copy's
+# files from the project's root for the ECO's sign-off configuration.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/base_override_disable/*.patch))
+ECO_SOURCES := design.json $(DESIGN_FILES) model/bpu_model.sv tb/mannheim_bpu_tb.sv $(wildcard tests/*.sv) \
+	flow/config.tcl flow/synth.tcl
+$(STAMPS)/eco_src.hash: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES))
+$(ECO_SRC)/design.json: $(STAMPS)/eco_src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/flow
+	cp -r rtl model tb tests design.json $(ECO_SRC)/
+	cp flow/config.tcl flow/synth.tcl $(ECO_SRC)/flow/
+	@for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+$(ECO)/design.json: $(ECO_SRC)/design.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+		d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+		d["model"] = p + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' $< $(ECO_SRC) $@
+.PHONY: eco-src eco-synth
+eco-src: $(ECO)/design.json
+
+# Reference synthesis of the patched RTL, by the release 1.1 synthesis script in the copy
+$(ECO_SRC)/build/flow/1_synth.v: $(ECO_SRC)/design.json
+	cd $(ECO_SRC) && yosys -c flow/synth.tcl 2>&1 | tee ../synth.log > /dev/null
+	@grep -A16 "design hierarchy" $(ECO_SRC)/build/flow/reports/synth_stat.txt | head -3
+eco-synth: $(ECO_SRC)/build/flow/1_synth.v
+
 # Continuous integration
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mannheim_bpu.function

@@ -137,7 +137,13 @@ rules). The update is applied between 9 and a few tens of cycles after it
 is accepted, in order with other updates and packets.
 
 A config packet (``upd_op`` 1) sets the override enable from ``upd_addr[0]``
-and the allocate enable from ``upd_addr[1]``. A clear packet (``upd_op`` 2)
+and the allocate enable from ``upd_addr[1]``. From release 1.2 on it also sets
+base override disable from ``upd_addr[2]``. With that bit at 1, a tagged
+answer from the base table (``tage_meta[8:6]`` at 0) never has
+``tage_redirect`` set, so it squashes nothing and repairs no history, while an
+answer with a tagged provider redirects as before. Release 1.2 makes the bit
+by a metal-only ECO on release 1.1, and with it at 0 (its reset value) the
+ports behave exactly as in release 1.1. A clear packet (``upd_op`` 2)
 writes every prediction table with its clear value. During the clear, which
 takes 256 cycles, every ready output is low. The history and the checkpoints
 are not changed. A packet with ``upd_op`` 3 is accepted and has no effect.

@@ -193,7 +193,9 @@ OR of ``tage_dir`` and ``tage_slot`` the lowest slot with ``tage_dir`` set
 (0 when none is); neither is a port, but both are used below.
 
 ``tage_redirect`` is set when overrides are enabled and either the taken flags
-differ or both are taken at different slots.
+differ or both are taken at different slots. From release 1.2 on it is also
+held at 0 for a base-table answer while base override disable is set (see the
+configuration register).
 
 ``tage_meta`` is returned by the back end unchanged in ``upd_meta``:
 
@@ -302,16 +304,31 @@ entries. ``upd_op`` selects the operation:
 Configuration register
 ~~~~~~~~~~~~~~~~~~~~~~
 
-===== ================ ===== ===============================================
-Bit   Name             Reset Effect
-===== ================ ===== ===============================================
-0     override enable  1     ``tage_redirect`` can be set
-1     allocate enable  1     a mispredicted update can allocate
-===== ================ ===== ===============================================
+===== ======================== ===== ==============================================
+Bit   Name                     Reset Effect
+===== ======================== ===== ==============================================
+0     override enable          1     ``tage_redirect`` can be set
+1     allocate enable          1     a mispredicted update can allocate
+2     base override disable    0     an answer from the base table never
+                                     overrides (release 1.2)
+===== ======================== ===== ==============================================
 
-A config packet copies ``upd_addr[1:0]`` into the register. The other address
-bits are ignored. The new value is used from the cycle after the packet's
-decision cycle.
+A config packet copies ``upd_addr[1:0]`` into the register, and from release
+1.2 on ``upd_addr[2:0]``. The other address bits are ignored. The new value is
+used from the cycle after the packet's decision cycle: a tagged answer whose
+provider select runs in that cycle or later sees it, and one that runs in the
+decision cycle sees the old value.
+
+Release 1.2 adds bit 2 as a metal-only ECO on the release 1.1 layout. With the
+bit at 1, a tagged answer whose provider is the base table (``tage_meta[8:6]``
+is 0, no tagged table hits) has ``tage_redirect`` at 0. It therefore squashes
+nothing and makes no history repair. ``tage_valid``, ``tage_tag``,
+``tage_dir`` and ``tage_meta`` are unchanged, and an answer with a tagged
+provider redirects as with the bit at 0. Training, allocation, the fast table
+and the checkpoints do not depend on the bit, and override enable at 0 still
+suppresses every redirect. With the bit at 0 the block behaves exactly as
+release 1.1, so a back end that writes 0 to the unused address bits sees no
+change. The logic reset clears the bit.
 
 Checkpoint read of a training update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
