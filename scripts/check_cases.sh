@@ -75,19 +75,35 @@ else
     status=1
 fi
 
-# Scan chain timing at SS, with the sequential libraries that release 1.0.1 read and with a disabled link
-# The three sessions run side by side. A case passes only when the check fails with more missing checks
-# than on the unchanged database.
+# Leave one clocked flop off the chain report
+awk -f tests/cases/scan_chains/unlisted_flop.awk build/flow/reports/scan_chains.txt > build/checks/scan_chains_unlisted.txt
+if tclsh scripts/scan_shift.tcl -netlist build/flow/6_final.v -report build/checks/scan_chains_unlisted.txt \
+        -out build/checks/scan_shift_case > build/checks/scan_shift_unlisted.log 2>&1; then
+    echo "check_cases: FAIL scan_shift unlisted_flop passed but must fail"
+    status=1
+elif grep -q "^scan_shift: flop .* is on no chain" build/checks/scan_shift_unlisted.log; then
+    echo "check_cases: scan_shift unlisted_flop failed as it must ($(grep -m1 '^scan_shift: flop' build/checks/scan_shift_unlisted.log))"
+else
+    echo "check_cases: FAIL scan_shift unlisted_flop failed without a flop on no chain"
+    tail -3 build/checks/scan_shift_unlisted.log
+    status=1
+fi
+
+# Scan chain timing at SS, with the sequential libraries that release 1.0.1 read, with a disabled link and
+# with a flop left off the chain report
+# The four sessions run side by side. The first two cases pass only when the check fails with more missing
+# checks than on the unchanged database, the last only when it names a flop on no chain.
 scan_timing() {
     local name=$1
     shift
     env CHECK_CORNER=SS CHECK_REPORT=build/checks/scan_timing_$name.txt "$@" \
         $openroad_cmd scripts/scan_timing.tcl > build/checks/scan_timing_$name.log 2>&1
 }
-echo "check_cases: scan_timing on the unchanged database, with the kit's sequential libraries and with a disabled link"
+echo "check_cases: scan_timing on the unchanged database, with the kit's sequential libraries, with a disabled link and with a flop unlisted"
 scan_timing baseline &
 scan_timing kit_liberty CHECK_LIBERTY=kit &
 scan_timing disabled_link CHECK_CASE=tests/cases/scan_timing/disabled_link.tcl &
+scan_timing unlisted_flop CHECK_SCAN_REPORT=build/checks/scan_chains_unlisted.txt &
 wait
 before=$(grep -hE "^scan_timing: (PASS|FAIL)" build/checks/scan_timing_baseline.log | sed -nE 's/.* ([0-9]+) missing.*/\1/p')
 for name in kit_liberty disabled_link; do
@@ -107,6 +123,17 @@ for name in kit_liberty disabled_link; do
         echo "check_cases: scan_timing $name failed as it must (missing $before -> $after)"
     fi
 done
+if ! grep -q "^scan_timing: FAIL" build/checks/scan_timing_unlisted_flop.log; then
+    echo "check_cases: FAIL scan_timing unlisted_flop passed but must fail"
+    tail -3 build/checks/scan_timing_unlisted_flop.log
+    status=1
+elif grep -q "^scan_timing: flop .* is on no chain" build/checks/scan_timing_unlisted_flop.log; then
+    echo "check_cases: scan_timing unlisted_flop failed as it must ($(grep -m1 '^scan_timing: flop' build/checks/scan_timing_unlisted_flop.log))"
+else
+    echo "check_cases: FAIL scan_timing unlisted_flop failed without a flop on no chain"
+    tail -3 build/checks/scan_timing_unlisted_flop.log
+    status=1
+fi
 
 if [ $status -ne 0 ]; then
     echo "check_cases: FAIL"

@@ -95,33 +95,78 @@ if {[dict size $lengths] != $scan_chains} {
     fail "$report lists [dict size $lengths] chains, the flow stitches $scan_chains"
 }
 
-# Match the report against the flops of the netlist, leaving out the spare flops
+# Read the pins of every scan flop and the nets of the tie cells
 set handle [open $netlist]
 set text [read $handle]
 close $handle
-set flops 0
-set spare_flops 0
-set missing [dict size $chain_flops]
+set flop_count 0
 set gate_masters {}
 foreach {line master name} [regexp -all -inline -line {^\s*(\w+)\s+\\?(\S+)\s+\(} $text] {
-    if {[string match SDFH* $master] && [regexp {^spare_\d+_} $name]} {
-        incr spare_flops
-    } elseif {[string match SDFH* $master]} {
-        incr flops
-        if {[dict exists $chain_flops $name]} {
-            incr missing -1
-        }
+    if {[string match SDFH* $master]} {
+        incr flop_count
     } elseif {[string match ICG* $master]} {
         dict set gate_masters $master 1
     }
 }
-if {$flops == 0} {
+if {$flop_count == 0} {
     fail "$netlist holds no scan flop"
 }
-if {$missing != 0 || $flops != [dict size $chain_flops]} {
-    fail "$report does not match $netlist: $flops scan flops in the netlist, [dict size $chain_flops] in the report, $missing of them not found"
+set tie_nets {}
+set flop_pins {}
+foreach {statement master name connections} [regexp -all -inline \
+        {\n\s*((?:SDFH|TIELO|TIEHI)\w*)\s+\\?(\S+)\s+\(([^;]*)\);} $text] {
+    set pins {}
+    foreach {match pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $connections] {
+        dict set pins $pin [string trimleft [string trim $net] \\]
+    }
+    if {[string match SDFH* $master]} {
+        dict set flop_pins $name $pins
+    } else {
+        foreach net [dict values $pins] {
+            dict set tie_nets $net 1
+        }
+    }
 }
-puts "scan_shift: $flops scan flops in $scan_chains chains of [join [dict values $lengths] {, }], $spare_flops spare flops left out"
+if {[dict size $flop_pins] != $flop_count} {
+    fail "read the pins of [dict size $flop_pins] of $flop_count scan flops in $netlist"
+}
+
+# Match the report against every flop that is not a free spare
+# A free spare has every input on a tie net and no net on QN, so it belongs on no chain.
+set flops 0
+set free_flops 0
+set unlisted {}
+set listed_free {}
+dict for {name pins} $flop_pins {
+    set free [expr {![dict exists $pins QN] || [dict get $pins QN] eq ""}]
+    foreach pin {CLK D SE SI} {
+        if {![dict exists $pins $pin] || ![dict exists $tie_nets [dict get $pins $pin]]} {
+            set free 0
+        }
+    }
+    if {$free} {
+        incr free_flops
+        if {[dict exists $chain_flops $name]} {
+            lappend listed_free $name
+        }
+        continue
+    }
+    incr flops
+    if {![dict exists $chain_flops $name]} {
+        set clock [expr {[dict exists $pins CLK] && [dict get $pins CLK] ne "" ? "on [dict get $pins CLK]" : "open"}]
+        lappend unlisted "$name (CLK $clock)"
+    }
+}
+foreach flop [lrange $unlisted 0 4] {
+    puts "scan_shift: flop $flop is not a free spare and is on no chain"
+}
+foreach flop [lrange $listed_free 0 4] {
+    puts "scan_shift: free spare flop $flop is listed on a chain"
+}
+if {[llength $unlisted] || [llength $listed_free] || $flops != [dict size $chain_flops]} {
+    fail "$report does not match $netlist: $flops chain flops in the netlist, [dict size $chain_flops] in the report, [llength $unlisted] of them on no chain, [llength $listed_free] free spares listed"
+}
+puts "scan_shift: $flops chain flops in $scan_chains chains of [join [dict values $lengths] {, }], $free_flops free spare flops left out"
 
 # Write the cell models from the kit's Liberty, which leaves the clock gates out
 set script [open $out/cells.ys w]

@@ -109,19 +109,61 @@ close $file
 if {[dict size $links] != $scan_chains} {
     fail "$scan_report lists [dict size $links] chains, not $scan_chains"
 }
+
+# Return whether a flop is a free spare, with every input on a tie cell's net and no output net
+proc is_free {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL"} {
+                return 0
+            }
+            continue
+        }
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set tied 0
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match CORE_TIE* [[[$driver getInst] getMaster] getType]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Require every flop but the free spares on a chain, and no free spare on one
 set unlisted 0
+set free_flops 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* $name] && ![dict exists $chain_of $name]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[is_free $inst]} {
+        incr free_flops
+        if {[dict exists $chain_of $name]} {
+            fail "$scan_report lists $name, a free spare flop"
+        }
+    } elseif {![dict exists $chain_of $name]} {
         incr unlisted
         if {$unlisted <= 5} {
-            say "scan flop $name is on no chain"
+            set clock [[$inst findITerm CLK] getNet]
+            say "flop $name (CLK [expr {$clock eq "NULL" ? "open" : "on [$clock getName]"}]) is not a free spare and is on no chain"
         }
     }
 }
 if {$unlisted} {
-    fail "$unlisted scan flops are on no chain in $scan_report"
+    fail "$unlisted flops that are not free spares are on no chain in $scan_report"
 }
+say "$free_flops free spare flops left out, every other flop on a chain"
 set si_pins {}
 set place_of {}
 set members {}
