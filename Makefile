@@ -31,6 +31,7 @@ LOGS := $(FLOW)/logs
 STAMPS := $(FLOW)/stamps
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF_CONFIG := signoff/mannheim_bpu.toml
+ECO_SIGNOFF_CONFIG := signoff/mannheim_bpu_eco.toml
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 COMMON := flow/config.tcl flow/load.tcl
@@ -165,55 +166,61 @@ $(FLOW)/6_final.gds: $(STAMPS)/gds.hash
 		-rd out=$@ 2>&1 | tee $(LOGS)/6_gds.log | grep -E "^gds:"
 gds: $(FLOW)/6_final.gds
 
-# Hand-off views of the final database
-VIEWS := $(FLOW)/views
+# Hand-off views of a final database: views_rules builds them for a views folder, its stamp, database and
+# netlist, and gds
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEWS_INPUTS := $(FLOW)/6_final.odb $(COMMON) flow/tracks.tcl flow/views.tcl flow/timing_view.tcl flow/liberty.tcl scripts/check_model.tcl \
-	constraints/func.sdc constraints/shift.sdc
 view_tag = $(if $(filter func,$(1)),$(2),$(1)_$(2))
-TIMING_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-	$(VIEWS)/mannheim_bpu_$(call view_tag,$(mode),$(corner)).lib $(VIEWS)/mannheim_bpu_$(call view_tag,$(mode),$(corner))_early.lib))
-MODEL_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/model_check_$(mode)_$(corner).txt))
-VIEW_FILES := $(VIEWS)/mannheim_bpu.gds $(VIEWS)/mannheim_bpu.v $(VIEWS)/mannheim_bpu_pwr.v \
-	$(VIEWS)/mannheim_bpu.lef $(VIEWS)/mannheim_bpu_pins.txt $(TIMING_VIEWS) $(MODEL_CHECKS) \
-	$(VIEWS)/mannheim_bpu.spef $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
-$(STAMPS)/views.hash: $(FLOW)/6_final.gds FORCE
-	$(call stamp,$(VIEWS_INPUTS),DECAP_CELLS)
-$(VIEWS)/mannheim_bpu.lef $(VIEWS)/mannheim_bpu.spef $(VIEWS)/mannheim_bpu_pins.txt $(VIEWS)/mannheim_bpu_pwr.v &: \
-		$(STAMPS)/views.hash
-	VIEWS_DIR=$(VIEWS) VIEWS_DATABASE=$(FLOW)/6_final.odb $(OPENROAD) flow/views.tcl 2>&1 \
-		| tee $(LOGS)/6_views.log | grep -E "^views:"
+view_files = $(1)/mannheim_bpu.gds $(1)/mannheim_bpu.v $(1)/mannheim_bpu_pwr.v $(1)/mannheim_bpu.lef \
+	$(1)/mannheim_bpu_pins.txt $(1)/mannheim_bpu.spef $(1)/func.sdc $(1)/shift.sdc \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/model_check_$(mode)_$(corner).txt \
+		$(1)/mannheim_bpu_$(call view_tag,$(mode),$(corner)).lib $(1)/mannheim_bpu_$(call view_tag,$(mode),$(corner))_early.lib))
+VIEWS_INPUTS := $(COMMON) flow/tracks.tcl flow/views.tcl flow/timing_view.tcl flow/liberty.tcl scripts/check_model.tcl \
+	constraints/func.sdc constraints/shift.sdc
 
 # Timing views of each mode and corner, each timed flat first and then checked against that timing
 # VIEW_NO_DERATE=1 leaves the derates out of the views, which the check must then fail.
 define timing_view
-$(VIEWS)/timing_$(1)_$(2).txt: $(STAMPS)/views.hash $(VIEWS)/mannheim_bpu.spef
-	VIEW_STEP=flat VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS) VIEWS_DATABASE=$(FLOW)/6_final.odb \
-		$(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(LOGS)/6_views_flat_$(1)_$(2).log | grep -E "^views:"
-$(VIEWS)/mannheim_bpu_$(3).lib $(VIEWS)/mannheim_bpu_$(3)_early.lib &: $(VIEWS)/timing_$(1)_$(2).txt
-	VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS) VIEWS_DATABASE=$(FLOW)/6_final.odb \
-		$(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(LOGS)/6_views_$(1)_$(2).log | grep -E "^views:"
-$(VIEWS)/model_check_$(1)_$(2).txt: $(VIEWS)/mannheim_bpu_$(3).lib $(VIEWS)/mannheim_bpu_$(3)_early.lib
-	CHECK_VIEW=$(VIEWS)/mannheim_bpu_$(3).lib CHECK_EARLY_VIEW=$(VIEWS)/mannheim_bpu_$(3)_early.lib \
-		CHECK_FLAT=$(VIEWS)/timing_$(1)_$(2).txt CHECK_NETLIST=$(FLOW)/6_final.v CHECK_SDC=constraints/$(1).sdc \
-		CHECK_CORNER=$(2) CHECK_WORK=build/checks/model_$(1)_$(2) sta -no_init -exit scripts/check_model.tcl 2>&1 \
+$(4)/timing_$(1)_$(2).txt: $(5) $(4)/mannheim_bpu.spef
+	VIEW_STEP=flat VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(4) VIEWS_DATABASE=$(6) \
+		$(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(LOGS)/$(8)views_flat_$(1)_$(2).log | grep -E "^views:"
+$(4)/mannheim_bpu_$(3).lib $(4)/mannheim_bpu_$(3)_early.lib &: $(4)/timing_$(1)_$(2).txt
+	VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(4) VIEWS_DATABASE=$(6) \
+		$(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(LOGS)/$(8)views_$(1)_$(2).log | grep -E "^views:"
+$(4)/model_check_$(1)_$(2).txt: $(4)/mannheim_bpu_$(3).lib $(4)/mannheim_bpu_$(3)_early.lib
+	CHECK_VIEW=$(4)/mannheim_bpu_$(3).lib CHECK_EARLY_VIEW=$(4)/mannheim_bpu_$(3)_early.lib \
+		CHECK_FLAT=$(4)/timing_$(1)_$(2).txt CHECK_NETLIST=$(7) CHECK_SDC=constraints/$(1).sdc \
+		CHECK_CORNER=$(2) CHECK_WORK=build/checks/$(8)model_$(1)_$(2) sta -no_init -exit scripts/check_model.tcl 2>&1 \
 		| grep "^check_model:" > $$@.part || true
 	@grep -E "arcs,|clk|PASS|FAIL" $$@.part | sed 's/^/$(1) /'
 	@if grep -q "^check_model: PASS" $$@.part; then mv $$@.part $$@; else echo "model check: FAIL $(1) $(2), see $$@.part"; exit 1; fi
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-	$(eval $(call timing_view,$(mode),$(corner),$(call view_tag,$(mode),$(corner))))))
 
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
-$(VIEWS)/mannheim_bpu.gds: $(FLOW)/6_final.gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
-$(VIEWS)/mannheim_bpu.v: $(FLOW)/6_final.gds
-	@mkdir -p $(VIEWS)
-	cp $(FLOW)/6_final.v $@
+# Every view of one database: 1 views folder, 2 stamp, 3 database, 4 netlist, 5 GDS, 6 log prefix
+define views_rules
+$(1)/mannheim_bpu.lef $(1)/mannheim_bpu.spef $(1)/mannheim_bpu_pins.txt $(1)/mannheim_bpu_pwr.v &: $(2)
+	VIEWS_DIR=$(1) VIEWS_DATABASE=$(3) $(OPENROAD) flow/views.tcl 2>&1 \
+		| tee $(LOGS)/$(6)views.log | grep -E "^views:"
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(call timing_view,$(mode),$(corner),$(call view_tag,$(mode),$(corner)),$(1),$(2),$(3),$(4),$(6))))
+$(1)/%.sdc: constraints/%.sdc
+	@mkdir -p $(1)
+	cp $$< $$@
+$(1)/mannheim_bpu.gds: $(5)
+	@mkdir -p $(1)
+	cp $$< $$@
+$(1)/mannheim_bpu.v: $(5)
+	@mkdir -p $(1)
+	cp $(4) $$@
+endef
+
+# Views of release 1.1's final database
+VIEWS := $(FLOW)/views
+VIEW_FILES := $(call view_files,$(VIEWS))
+$(STAMPS)/views.hash: $(FLOW)/6_final.gds FORCE
+	$(call stamp,$(FLOW)/6_final.odb $(VIEWS_INPUTS),DECAP_CELLS)
+$(eval $(call views_rules,$(VIEWS),$(STAMPS)/views.hash,$(FLOW)/6_final.odb,$(FLOW)/6_final.v,$(FLOW)/6_final.gds,6_))
+
 # The views of the six modes and corners are built side by side.
 .PHONY: view-files
 view-files: $(VIEW_FILES)
@@ -386,13 +393,15 @@ hold-classes-case:
 # Sign-off runs
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/mannheim_bpu.early
-# Fails when either the sign-off run or an own check fails; the own checks run either way.
-# make signoff SIGNOFF_ARGS=--record also renews runs/signoff.csv.
+# Builds release 1.1 and its ECO, and fails when a sign-off run or an own check of either fails; every
+# run and check goes ahead either way. make signoff SIGNOFF_ARGS=--record also renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: gds views
+signoff: gds views eco eco-views eco-synth
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || { status=1; echo "signoff: sign-off run failed"; }; \
 	$(MAKE) own-checks || { status=1; echo "signoff: an own check failed"; }; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || { status=1; echo "signoff: ECO sign-off run failed"; }; \
+	$(MAKE) eco-own-checks || { status=1; echo "signoff: an own check of the ECO failed"; }; \
 	exit $$status
 
 # Release 1.2: base override disable, a metal-only ECO on the release 1.1 database
@@ -425,9 +434,121 @@ $(ECO_SRC)/build/flow/1_synth.v: $(ECO_SRC)/design.json
 	@grep -A16 "design hierarchy" $(ECO_SRC)/build/flow/reports/synth_stat.txt | head -3
 eco-synth: $(ECO_SRC)/build/flow/1_synth.v
 
+# ECO stage: the edits on the release 1.1 database, routed, with its DEF, netlist and GDS
+# The stage reads build/flow/6_final.odb and writes only under build/eco/flow.
+ECO_FLOW := $(ECO)/flow
+ECO_EDITS := eco/base_override_disable/edits.tcl
+ECO_INPUTS := $(FLOW)/6_final.odb $(COMMON) flow/tracks.tcl flow/clock_trunk.tcl flow/eco_metal.tcl $(ECO_EDITS)
+$(STAMPS)/eco.hash: $(FLOW)/6_final.gds FORCE
+	$(call stamp,$(ECO_INPUTS),DECAP_CELLS)
+# A round that stops on a pin without an access point (DRT-1231) names the pin for the next round, which
+# routes that pin's net again too. Each round runs in a session of its own.
+$(ECO_FLOW)/7_eco.odb: $(STAMPS)/eco.hash
+	@mkdir -p $(LOGS) $(ECO_FLOW)/reports
+	rm -f $@ $(ECO_FLOW)/reports/access_pins.txt
+	for round in 1 2 3 4 5 6; do \
+		log=$(LOGS)/7_eco$$([ $$round = 1 ] || echo _$$round).log; \
+		ECO_EDITS=$(ECO_EDITS) ECO_DIR=$(ECO_FLOW) $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $$log \
+			| grep -E "^(eco|tracks|flow):|DRT-1231"; \
+		[ -f $@ ] && break; \
+		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+		[ -n "$$pin" ] || exit 1; \
+		echo "$$pin" >> $(ECO_FLOW)/reports/access_pins.txt; \
+	done; \
+	[ -f $@ ]
+$(ECO_FLOW)/7_eco.gds: $(ECO_FLOW)/7_eco.odb
+	klayout -zz -r flow/gds.py -rd design=mannheim_bpu -rd def=$(ECO_FLOW)/7_eco.def \
+		-rd out=$@ 2>&1 | tee $(LOGS)/7_gds.log | grep -E "^gds:"
+.PHONY: eco eco-views
+eco: $(ECO_FLOW)/7_eco.gds
+
+# Views of the ECO database
+ECO_VIEWS := $(ECO_FLOW)/views
+ECO_VIEW_FILES := $(call view_files,$(ECO_VIEWS))
+$(STAMPS)/eco_views.hash: $(ECO_FLOW)/7_eco.gds FORCE
+	$(call stamp,$(ECO_FLOW)/7_eco.odb $(VIEWS_INPUTS),DECAP_CELLS)
+$(eval $(call views_rules,$(ECO_VIEWS),$(STAMPS)/eco_views.hash,$(ECO_FLOW)/7_eco.odb,$(ECO_FLOW)/7_eco.v,$(ECO_FLOW)/7_eco.gds,7_))
+.PHONY: eco-view-files
+eco-view-files: $(ECO_VIEW_FILES)
+eco-views: $(ECO_FLOW)/7_eco.gds
+	$(MAKE) --no-print-directory -j 6 eco-view-files
+	$(OPENROAD) -python scripts/check_views.py --database $(ECO_FLOW)/7_eco.odb --views $(ECO_VIEWS) \
+		--corners "$(VIEW_CORNERS)" 2>&1 | tee $(LOGS)/7_views_check.log | grep "^check_views:"
+
+# Own checks of the ECO database, each with the bad inputs that it must fail on
+# The chain report is traced from the ECO database, since the spare flop joined a chain after stitching.
+ECO_DATABASE ?= $(ECO_FLOW)/7_eco.odb
+ECO_NETLIST ?= $(ECO_FLOW)/7_eco.v
+ECO_CHAINS ?= $(ECO_FLOW)/reports/scan_chains.txt
+ECO_SPEF ?= $(ECO_VIEWS)/mannheim_bpu.spef
+.PHONY: eco-xcheck eco-conformance eco-slvt eco-scan-chains eco-scan-shift eco-scan-timing eco-spares \
+	eco-own-checks eco-checks-cases eco-mock
+eco-xcheck: $(ECO)/design.json
+	scripts/xcheck.sh $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)
+eco-conformance:
+	CHECK_DATABASE=$(ECO_DATABASE) CHECK_REPORT=$(ECO_FLOW)/reports/conformance.txt $(OPENROAD) scripts/conformance.tcl 2>&1 \
+		| grep "^conformance"
+eco-slvt:
+	CHECK_DATABASE=$(ECO_DATABASE) $(OPENROAD) scripts/slvt_share.tcl 2>&1 | grep "^slvt_share"
+eco-scan-chains:
+	@mkdir -p $(LOGS); \
+	CHECK_DATABASE=$(ECO_DATABASE) CHECK_REPORT=$(ECO_CHAINS) $(OPENROAD) scripts/scan_chains.tcl \
+		> $(LOGS)/7_scan_chains.log 2>&1; \
+	grep "^scan_chains:" $(LOGS)/7_scan_chains.log; \
+	if ! grep -qE "^scan_chains: (PASS|FAIL)" $(LOGS)/7_scan_chains.log; then \
+		echo "scan_chains: FAIL openroad stopped ($$(grep -m1 -E '^(Error|\[ERROR)' $(LOGS)/7_scan_chains.log)), see $(LOGS)/7_scan_chains.log"; \
+	fi; \
+	grep -q "^scan_chains: PASS" $(LOGS)/7_scan_chains.log
+eco-scan-shift:
+	tclsh scripts/scan_shift.tcl -netlist $(ECO_NETLIST) -report $(ECO_CHAINS) -out build/checks/eco_scan_shift
+eco-scan-timing:
+	@mkdir -p $(LOGS); \
+	for corner in $(SCAN_TIMING_CORNERS); do \
+		CHECK_CORNER=$$corner CHECK_DATABASE=$(ECO_DATABASE) CHECK_SPEF=$(ECO_SPEF) CHECK_SCAN_REPORT=$(ECO_CHAINS) \
+			CHECK_REPORT=$(ECO_FLOW)/reports/scan_timing_$$corner.txt $(OPENROAD) scripts/scan_timing.tcl \
+			> $(LOGS)/7_scan_timing_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for corner in $(SCAN_TIMING_CORNERS); do \
+		grep -E "^scan_timing: ([0-9]+ chain|chain|from|to|PASS|FAIL)" $(LOGS)/7_scan_timing_$$corner.log; \
+		if ! grep -q "^scan_timing: PASS" $(LOGS)/7_scan_timing_$$corner.log; then \
+			status=1; \
+			grep -q "^scan_timing: FAIL" $(LOGS)/7_scan_timing_$$corner.log || echo "scan_timing: FAIL $$corner stopped \
+				($$(grep -m1 -E '^(Error|\[ERROR|Signal)' $(LOGS)/7_scan_timing_$$corner.log)), see $(LOGS)/7_scan_timing_$$corner.log"; \
+		fi; \
+	done; \
+	exit $$status
+eco-spares:
+	@mkdir -p $(LOGS); \
+	CHECK_SPARE_MODE=eco CHECK_DATABASE=$(ECO_DATABASE) CHECK_REPORT=$(ECO_FLOW)/reports/spare_list.txt \
+		$(OPENROAD) scripts/spare_list.tcl > $(LOGS)/7_spare_list.log 2>&1; \
+	status=$$?; \
+	grep "^spare_list:" $(LOGS)/7_spare_list.log; \
+	if ! grep -qE "^spare_list: (PASS|FAIL)" $(LOGS)/7_spare_list.log; then \
+		echo "spare_list: FAIL openroad stopped ($$(grep -m1 -E '^(Error|\[ERROR)' $(LOGS)/7_spare_list.log)), see $(LOGS)/7_spare_list.log"; \
+		status=1; \
+	fi; \
+	exit $$status
+# The scan checks read the chain report as it stands, so that a planted report is judged, and the own
+# checks trace it first.
+eco-own-checks:
+	@status=0; \
+	$(MAKE) -k eco-xcheck eco-slvt eco-conformance eco-spares || status=1; \
+	if $(MAKE) eco-scan-chains; then $(MAKE) -k eco-scan-shift eco-scan-timing || status=1; else status=1; fi; \
+	exit $$status
+eco-checks-cases: eco-scan-chains
+	ECO_DATABASE=$(ECO_DATABASE) ECO_NETLIST=$(ECO_NETLIST) ECO_CHAINS=$(ECO_CHAINS) ECO_SPEF=$(ECO_SPEF) \
+		ECO_FLOP=spare_16_flop scripts/eco_cases.sh
+# A stand-in ECO database from release 1.1's, for the checks' own tests
+eco-mock: $(FINAL)
+	scripts/eco_mock.sh
+
 # Continuous integration
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mannheim_bpu.function
+	$(MAKE) eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mannheim_bpu_eco.function
 	$(MAKE) xcheck xcheck-case
 	$(MAKE) place
 	$(MAKE) early check-floorplan check-floorplan-case PLACED=$(FLOW)/3_place.odb

@@ -167,3 +167,63 @@ Budgets
      - medium
      - Pin groups spaced so that ``clk`` is at the middle, and 52 bits.
      - the pin side and order check of ``make check-floorplan``
+
+Release 1.2
+-----------
+
+The plan of release 1.2, base override disable made as a metal-only ECO on
+the release 1.1 layout, was reviewed in the same way, by reading, against
+the specification of release 1.1. Every functional case worked through it
+behaved as planned. Setup and hold were not judged by reading, so the ECO
+reads the paths that it changes before and after (``runs/eco-1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The spare list counts a cluster only while it holds a free cell of
+       every kind. Taking the flop of cluster 01 leaves the cells around it
+       35.5 um from cluster 02, against 30 um, and an inverter, buffer or
+       AOI22 taken from clusters 03 to 05 does the same, so the check fails
+       on the ECO database.
+     - high
+     - The kinds that come one to a cluster are taken from clusters whose
+       loss costs the least coverage where timing allows, and never from
+       two clusters that are each other's nearest. The 30 um rule stays a
+       check of the release 1.1 database. On the ECO database the spare
+       list names the used spares, checks that the free ones are placed,
+       tied and dont_touch, and gives the coverage left for each kind.
+     - ``make spares`` on the release 1.1 database and ``make eco-spares``
+       on the ECO database, and the sign-off fault
+       ``eco_spare_list_free_spare_loose``, in which a free spare without
+       dont_touch makes the ECO check fail
+   * - R2
+     - Only bits 1:0 of the queue head's address pass a mux on
+       ``queue_head``. Bit 2 is muxed only by ``arrival_slot`` and
+       ``load_slot``, and ``load_slot`` holds the head of decision cycle D
+       only in D+1, so the bit taken there would act from D+2.
+     - medium
+     - A 4:1 mux of three AOI22 on both polarities of ``queue_head``.
+     - bench run ``test=config,base_disable_boundary``: config packets
+       behind 0 to 3 packets, with base-table answers selected in the
+       decision cycle and in the cycle after it, on the patched RTL and on
+       the ECO netlist (the ECO sign-off's gate-level runs)
+   * - R3
+     - The scan shift and scan timing scripts drop every SDFH named
+       ``spare_*``, so the used flop, which keeps its name, is either
+       counted out of its chain or shifts one cycle late and inverted.
+     - medium
+     - The checks tell a free spare (inputs tied, no output net) from a
+       used one by its connections, and the chain report is traced from
+       the ECO database.
+     - ``make eco-scan-shift`` and ``make eco-scan-timing`` with 4,337
+       chain flops, and the sign-off faults
+       ``eco_scan_shift_unlisted_spare_flop`` and
+       ``eco_scan_timing_unlisted_spare_flop``, in which the used flop is
+       left off the chain report

@@ -22,6 +22,10 @@ case $case_file in
         database=build/flow/6_final.odb ;;
     tests/cases/scan_shift/*.awk)
         netlist=build/flow/6_final.v ;;
+    tests/cases/eco/*.tcl)
+        database=build/eco/flow/7_eco.odb ;;
+    tests/cases/eco/*.awk)
+        netlist=build/eco/flow/reports/scan_chains.txt ;;
     tests/cases/scan_timing/*.tcl)
         constraints=constraints/shift.sdc ;;
     tests/cases/xcheck_*.sv)

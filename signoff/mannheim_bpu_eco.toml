@@ -73,3 +73,28 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# Own checks of the ECO database on their bad inputs, planted in the copy of the project and its build
+[[fault]]
+name = "eco_spare_list_free_spare_loose"
+build = "scripts/plant_case.sh --in-copy tests/cases/eco/free_spare_loose.tcl"
+command = "make eco-spares"
+says = "spare_list: FAIL"
+needs = ["build/eco/flow/7_eco.odb"]
+release = true
+
+[[fault]]
+name = "eco_scan_shift_unlisted_spare_flop"
+build = "scripts/plant_case.sh --in-copy tests/cases/eco/unlisted_spare_flop.awk"
+command = "make eco-scan-shift"
+says = "scan_shift: FAIL"
+needs = ["build/eco/flow/7_eco.v", "build/eco/flow/reports/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "eco_scan_timing_unlisted_spare_flop"
+build = "scripts/plant_case.sh --in-copy tests/cases/eco/unlisted_spare_flop.awk"
+command = "make eco-scan-timing"
+says = "scan_timing: FAIL"
+needs = ["build/eco/flow/7_eco.odb", "build/eco/flow/views/mannheim_bpu.spef", "build/eco/flow/reports/scan_chains.txt"]
+release = true
