@@ -196,13 +196,11 @@ $(4)/model_check_$(1)_$(2).txt: $(4)/mannheim_bpu_$(3).lib $(4)/mannheim_bpu_$(3
 	@if grep -q "^check_model: PASS" $$@.part; then mv $$@.part $$@; else echo "model check: FAIL $(1) $(2), see $$@.part"; exit 1; fi
 endef
 
-# Every view of one database: 1 views folder, 2 stamp, 3 database, 4 netlist, 5 GDS, 6 log prefix
+# The other views of one database: 1 views folder, 2 stamp, 3 database, 4 netlist, 5 GDS, 6 log prefix
 define views_rules
 $(1)/mannheim_bpu.lef $(1)/mannheim_bpu.spef $(1)/mannheim_bpu_pins.txt $(1)/mannheim_bpu_pwr.v &: $(2)
 	VIEWS_DIR=$(1) VIEWS_DATABASE=$(3) $(OPENROAD) flow/views.tcl 2>&1 \
 		| tee $(LOGS)/$(6)views.log | grep -E "^views:"
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-	$(call timing_view,$(mode),$(corner),$(call view_tag,$(mode),$(corner)),$(1),$(2),$(3),$(4),$(6))))
 $(1)/%.sdc: constraints/%.sdc
 	@mkdir -p $(1)
 	cp $$< $$@
@@ -220,6 +218,8 @@ VIEW_FILES := $(call view_files,$(VIEWS))
 $(STAMPS)/views.hash: $(FLOW)/6_final.gds FORCE
 	$(call stamp,$(FLOW)/6_final.odb $(VIEWS_INPUTS),DECAP_CELLS)
 $(eval $(call views_rules,$(VIEWS),$(STAMPS)/views.hash,$(FLOW)/6_final.odb,$(FLOW)/6_final.v,$(FLOW)/6_final.gds,6_))
+view_rules_1_1 = $(call timing_view,$(1),$(2),$(call view_tag,$(1),$(2)),$(VIEWS),$(STAMPS)/views.hash,$(FLOW)/6_final.odb,$(FLOW)/6_final.v,6_)
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules_1_1,$(mode),$(corner)))))
 
 # The views of the six modes and corners are built side by side.
 .PHONY: view-files
@@ -252,8 +252,17 @@ views-case:
 
 # Views, pin table and conformance report in one folder for chip integration
 # The folder is written even when conformance fails, and the target then fails after it.
+# make handoff collects release 1.2, the ECO database, and make handoff-1.1 the release 1.1 database.
 HANDOFF := build/handoff
-handoff: views
+.PHONY: handoff-1.1
+handoff: eco-views
+	@status=0; \
+	$(MAKE) --no-print-directory eco-conformance || status=1; \
+	scripts/handoff.sh $(ECO_VIEWS) $(HANDOFF) $(ECO_FLOW)/7_eco.odb $(ECO_FLOW)/reports/conformance.txt "$(VIEW_CORNERS)" \
+		$(LOGS)/7_views_check.log || exit 1; \
+	if [ $$status -ne 0 ]; then echo "handoff: FAIL conformance fails, see $(HANDOFF)/conformance.txt"; fi; \
+	exit $$status
+handoff-1.1: views
 	@status=0; \
 	$(MAKE) --no-print-directory conformance || status=1; \
 	scripts/handoff.sh $(VIEWS) $(HANDOFF) $(FLOW)/6_final.odb $(CONFORMANCE_REPORT) "$(VIEW_CORNERS)" || exit 1; \
@@ -462,12 +471,42 @@ $(ECO_FLOW)/7_eco.gds: $(ECO_FLOW)/7_eco.odb
 .PHONY: eco eco-views
 eco: $(ECO_FLOW)/7_eco.gds
 
+# Picture of the ECO: the used spares and the routed wires of the rewired nets, as SVG
+.PHONY: eco-image
+eco-image: $(ECO_FLOW)/7_eco.odb
+	ECO_DIR=$(ECO_FLOW) $(OPENROAD) flow/eco_image.tcl 2>&1 | grep "^image:"
+
+# Paths that the ECO changes, before on release 1.1's database and after on the ECO's, at SS, TT and FF
+.PHONY: eco-paths
+eco-paths: $(ECO_FLOW)/views/mannheim_bpu.spef $(FLOW)/views/mannheim_bpu.spef
+	@mkdir -p $(LOGS); \
+	for corner in $(SCAN_TIMING_CORNERS); do \
+		CHECK_CORNER=$$corner CHECK_DATABASE=$(FLOW)/6_final.odb CHECK_SPEF=$(VIEWS)/mannheim_bpu.spef \
+			CHECK_REPORT=$(ECO_FLOW)/reports/paths_before_$$corner.txt $(OPENROAD) scripts/eco_paths.tcl \
+			> $(LOGS)/7_paths_before_$$corner.log 2>&1 & \
+		CHECK_CORNER=$$corner CHECK_DATABASE=$(ECO_FLOW)/7_eco.odb CHECK_SPEF=$(ECO_VIEWS)/mannheim_bpu.spef \
+			CHECK_REPORT=$(ECO_FLOW)/reports/paths_after_$$corner.txt $(OPENROAD) scripts/eco_paths.tcl \
+			> $(LOGS)/7_paths_after_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for corner in $(SCAN_TIMING_CORNERS); do \
+		for side in before after; do \
+			grep -E "^eco_paths: (SS|TT|FF) " $(LOGS)/7_paths_$${side}_$$corner.log | sed "s/^eco_paths:/eco_paths: $$side/"; \
+			grep -q "^eco_paths: wrote" $(LOGS)/7_paths_$${side}_$$corner.log || { status=1; \
+				echo "eco_paths: FAIL $$side $$corner, see $(LOGS)/7_paths_$${side}_$$corner.log"; }; \
+		done; \
+	done; \
+	exit $$status
+
 # Views of the ECO database
 ECO_VIEWS := $(ECO_FLOW)/views
 ECO_VIEW_FILES := $(call view_files,$(ECO_VIEWS))
 $(STAMPS)/eco_views.hash: $(ECO_FLOW)/7_eco.gds FORCE
 	$(call stamp,$(ECO_FLOW)/7_eco.odb $(VIEWS_INPUTS),DECAP_CELLS)
 $(eval $(call views_rules,$(ECO_VIEWS),$(STAMPS)/eco_views.hash,$(ECO_FLOW)/7_eco.odb,$(ECO_FLOW)/7_eco.v,$(ECO_FLOW)/7_eco.gds,7_))
+view_rules_eco = $(call timing_view,$(1),$(2),$(call view_tag,$(1),$(2)),$(ECO_VIEWS),$(STAMPS)/eco_views.hash,$(ECO_FLOW)/7_eco.odb,$(ECO_FLOW)/7_eco.v,7_)
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules_eco,$(mode),$(corner)))))
 .PHONY: eco-view-files
 eco-view-files: $(ECO_VIEW_FILES)
 eco-views: $(ECO_FLOW)/7_eco.gds

@@ -80,4 +80,3 @@ foreach {label inst pin} $endpoints {
     }
 }
 puts "eco_paths: wrote $report_file"
-puts "eco_paths: PASS"

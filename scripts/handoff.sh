@@ -7,7 +7,9 @@ out=$2
 database=$3
 report=$4
 corners=${5:-SS TT FF}
+check_log=${6:-build/flow/logs/6_views_check.log}
 design=mannheim_bpu
+stage=$(basename "$database" .odb)
 
 fail() {
     echo "handoff: FAIL $1"
@@ -17,14 +19,14 @@ fail() {
 # Collect the files
 [ -f "$database" ] || fail "no database $database"
 [ -f "$report" ] || fail "no conformance report $report"
-[ -f build/flow/logs/6_views_check.log ] || fail "no view check log (make views)"
-grep -q "^check_views: PASS" build/flow/logs/6_views_check.log || fail "the views did not pass their check"
+[ -f "$check_log" ] || fail "no view check log $check_log"
+grep -q "^check_views: PASS" "$check_log" || fail "the views did not pass their check"
 echo "handoff: collecting the views of $database in $out"
 rm -rf "$out"
 mkdir -p "$out"
 files=(
-    "$design.gds|layout (GDSII), top cell $design, the flow's 6_final.gds"
-    "$design.v|netlist without supply pins, well taps and fill left out, the flow's 6_final.v"
+    "$design.gds|layout (GDSII), top cell $design, the flow's $stage.gds"
+    "$design.v|netlist without supply pins, well taps and fill left out, the flow's $stage.v"
     "${design}_pwr.v|netlist with VDD and VSS ports and pins for LVS, well taps and fill left out"
     "$design.lef|abstract: outline, signal pins on the south edge, VDD and VSS on M8 and M9, obstructions with the reserved M6 and M7 tracks open"
     "${design}_pins.txt|signal pins west to east with layer, edge, centre and track (generated)"
@@ -74,8 +76,8 @@ written=$(date -r "$database" '+%Y-%m-%d %H:%M:%S')
             "$(sha256sum "$out/$name" | cut -c1-16)" "${entry#*|}"
     done
     echo
-    echo "View check (make views):"
-    grep "^check_views:" build/flow/logs/6_views_check.log | sed 's/^check_views: /  /'
+    echo "View check:"
+    grep "^check_views:" "$check_log" | sed 's/^check_views: /  /'
     echo
     echo "The SRAM macros have a typical timing view only, which the timing views use at every corner"
     echo "under the constraints' 10% derate, so paths through the macros are estimates. Read each"

@@ -51,8 +51,8 @@ reason = "the update engine reads only the fetch tag of the returned metadata, a
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_10_flop"]
-reason = "the register of base override disable is the spare flop of cluster 10, which the ECO hangs on the nearest leaf net of the register tree as the one new sink"
+except = ["spare_16_flop"]
+reason = "the register of base override disable is the spare flop of cluster 16, which the ECO moves from its tie cell to clknet_leaf_0_clk_regs, the nearest leaf net of the register tree, as the one new sink"
 
 # The ECO's own targets
 [[goal]]
