@@ -15,6 +15,24 @@ integration-figures`` reads them from the final database (or the one named by
 read, and ``make integration-figures-case`` shows it doing so on a missing
 database and on a database whose ``clk`` port was renamed.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one more configuration field, base override
+disable (bit 2 of the configuration register, from ``upd_addr[2]`` of a
+config packet), made by a metal-only ECO on the release 1.1 layout. A back
+end that writes 0 to that address bit sees release 1.1's behaviour. No
+cell was added, removed, moved or resized, and the fill, decaps, power
+grid, reserved tracks and clock trunk are those of release 1.1. Twelve
+spare cells now carry the field's logic, and 146 signal nets were routed
+again on M2 to M7 (``runs/eco-1.rst``). The pins, outline, pin order, LEF
+and the power figures below are unchanged, and the views that ``make
+handoff`` collects are those of the ECO database
+(``build/eco/flow/7_eco.odb``). Its sign-off figures differ from those below
+only slightly: setup +23.4 ps at SS, hold +5.1 ps at FF, a skew of 64.3 ps
+and a latency of 304.4 ps. The used spares are named in the spare list
+that ``make eco-spares`` writes, and 248 free spares remain.
+
 Outline
 -------
 
@@ -30,7 +48,7 @@ The block is a 2:1 rectangle with its long side to the south. It holds
 cells with 26 tie cells in 26 clusters for metal-only fixes, 4,218 decaps,
 the well taps and the fill. The spares are named ``spare_<cluster>_<kind>``,
 carry dont_touch and have every input tied low; the README tells how to use
-one.
+one. Release 1.2 uses 12 of them and keeps their names.
 
 Pins
 ----
