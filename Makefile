@@ -405,7 +405,7 @@ early: $(PLACED)
 # Builds release 1.1 and its ECO, and fails when a sign-off run or an own check of either fails; every
 # run and check goes ahead either way. make signoff SIGNOFF_ARGS=--record also renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: gds views eco eco-views eco-synth $(ECO)/design.json
+signoff: gds views eco eco-views eco-synth build/eco/design.json
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || { status=1; echo "signoff: sign-off run failed"; }; \
 	$(MAKE) own-checks || { status=1; echo "signoff: an own check failed"; }; \
