@@ -18,7 +18,7 @@ database and on a database whose ``clk`` port was renamed.
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1 with one more configuration field, base override
+Release 1.2 (``runs/release-1.2.rst``) is release 1.1 with one more configuration field, base override
 disable (bit 2 of the configuration register, from ``upd_addr[2]`` of a
 config packet), made by a metal-only ECO on the release 1.1 layout. A back
 end that writes 0 to that address bit sees release 1.1's behaviour. No

@@ -190,3 +190,13 @@ the core area. A dash means the stage was not reached.
      - 0
      - 32,070
      - :doc:`eco-1`
+   * - release 1.2 (database of eco-1)
+     - 7
+     - metal-only ECO on the release 1.1 database, GDS, sign-off, release
+     - 23.4
+     - 0
+     - 5.1
+     - 0
+     - 0
+     - 32,070
+     - :doc:`release-1.2`
