@@ -31,7 +31,6 @@ LOGS := $(FLOW)/logs
 STAMPS := $(FLOW)/stamps
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF_CONFIG := signoff/mannheim_bpu.toml
-ECO_SIGNOFF_CONFIG := signoff/mannheim_bpu_eco.toml
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 COMMON := flow/config.tcl flow/load.tcl
@@ -252,17 +251,8 @@ views-case:
 
 # Views, pin table and conformance report in one folder for chip integration
 # The folder is written even when conformance fails, and the target then fails after it.
-# make handoff collects release 1.2, the ECO database, and make handoff-1.1 the release 1.1 database.
 HANDOFF := build/handoff
-.PHONY: handoff-1.1
-handoff: eco-views
-	@status=0; \
-	$(MAKE) --no-print-directory eco-conformance || status=1; \
-	scripts/handoff.sh $(ECO_VIEWS) $(HANDOFF) $(ECO_FLOW)/7_eco.odb $(ECO_FLOW)/reports/conformance.txt "$(VIEW_CORNERS)" \
-		$(LOGS)/7_views_check.log || exit 1; \
-	if [ $$status -ne 0 ]; then echo "handoff: FAIL conformance fails, see $(HANDOFF)/conformance.txt"; fi; \
-	exit $$status
-handoff-1.1: views
+handoff: views
 	@status=0; \
 	$(MAKE) --no-print-directory conformance || status=1; \
 	scripts/handoff.sh $(VIEWS) $(HANDOFF) $(FLOW)/6_final.odb $(CONFORMANCE_REPORT) "$(VIEW_CORNERS)" || exit 1; \
@@ -402,192 +392,18 @@ hold-classes-case:
 # Sign-off runs
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/mannheim_bpu.early
-# Builds release 1.1 and its ECO, and fails when a sign-off run or an own check of either fails; every
-# run and check goes ahead either way. make signoff SIGNOFF_ARGS=--record also renews runs/signoff.csv.
+# Builds the design and its views, and fails when the sign-off run or an own check fails; both go ahead
+# either way. make signoff SIGNOFF_ARGS=--record also renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: gds views eco eco-views eco-synth build/eco/design.json
+signoff: gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || { status=1; echo "signoff: sign-off run failed"; }; \
 	$(MAKE) own-checks || { status=1; echo "signoff: an own check failed"; }; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || { status=1; echo "signoff: ECO sign-off run failed"; }; \
-	$(MAKE) eco-own-checks || { status=1; echo "signoff: an own check of the ECO failed"; }; \
 	exit $$status
-
-# Release 1.2: base override disable, a metal-only ECO on the release 1.1 database
-# The patches apply to a copy of the RTL, model and testbench in build/eco/src, which also holds the
-# reference synthesis of the patched RTL for the equivalence check. build/eco/design.json names the copy's
-# files from the project's root for the ECO's sign-off configuration.
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/base_override_disable/*.patch))
-ECO_SOURCES := design.json $(DESIGN_FILES) model/bpu_model.sv tb/mannheim_bpu_tb.sv $(wildcard tests/*.sv) \
-	flow/config.tcl flow/synth.tcl
-$(STAMPS)/eco_src.hash: FORCE
-	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES))
-$(ECO_SRC)/design.json: $(STAMPS)/eco_src.hash
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/flow
-	cp -r rtl model tb tests design.json $(ECO_SRC)/
-	cp flow/config.tcl flow/synth.tcl $(ECO_SRC)/flow/
-	@for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-$(ECO)/design.json: $(ECO_SRC)/design.json
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
-		d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
-		d["model"] = p + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' $< $(ECO_SRC) $@
-.PHONY: eco-src eco-synth
-eco-src: $(ECO)/design.json
-
-# Reference synthesis of the patched RTL, by the release 1.1 synthesis script in the copy
-$(ECO_SRC)/build/flow/1_synth.v: $(ECO_SRC)/design.json
-	cd $(ECO_SRC) && yosys -c flow/synth.tcl 2>&1 | tee ../synth.log > /dev/null
-	@grep -A16 "design hierarchy" $(ECO_SRC)/build/flow/reports/synth_stat.txt | head -3
-eco-synth: $(ECO_SRC)/build/flow/1_synth.v
-
-# ECO stage: the edits on the release 1.1 database, routed, with its DEF, netlist and GDS
-# The stage reads build/flow/6_final.odb and writes only under build/eco/flow.
-ECO_FLOW := $(ECO)/flow
-ECO_EDITS := eco/base_override_disable/edits.tcl
-ECO_INPUTS := $(FLOW)/6_final.odb $(COMMON) flow/tracks.tcl flow/clock_trunk.tcl flow/eco_metal.tcl $(ECO_EDITS)
-$(STAMPS)/eco.hash: $(FLOW)/6_final.gds FORCE
-	$(call stamp,$(ECO_INPUTS),DECAP_CELLS)
-# A round that stops on a pin without an access point (DRT-1231) names the pin for the next round, which
-# routes that pin's net again too. Each round runs in a session of its own.
-$(ECO_FLOW)/7_eco.odb: $(STAMPS)/eco.hash
-	@mkdir -p $(LOGS) $(ECO_FLOW)/reports
-	rm -f $@ $(ECO_FLOW)/reports/access_pins.txt
-	for round in 1 2 3 4 5 6; do \
-		log=$(LOGS)/7_eco$$([ $$round = 1 ] || echo _$$round).log; \
-		ECO_EDITS=$(ECO_EDITS) ECO_DIR=$(ECO_FLOW) $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $$log \
-			| grep -E "^(eco|tracks|flow):|DRT-1231"; \
-		[ -f $@ ] && break; \
-		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
-		[ -n "$$pin" ] || exit 1; \
-		echo "$$pin" >> $(ECO_FLOW)/reports/access_pins.txt; \
-	done; \
-	[ -f $@ ]
-$(ECO_FLOW)/7_eco.gds: $(ECO_FLOW)/7_eco.odb
-	klayout -zz -r flow/gds.py -rd design=mannheim_bpu -rd def=$(ECO_FLOW)/7_eco.def \
-		-rd out=$@ 2>&1 | tee $(LOGS)/7_gds.log | grep -E "^gds:"
-.PHONY: eco eco-views
-eco: $(ECO_FLOW)/7_eco.gds
-
-# Picture of the ECO: the used spares and the routed wires of the rewired nets, as SVG
-.PHONY: eco-image
-eco-image: $(ECO_FLOW)/7_eco.odb
-	ECO_DIR=$(ECO_FLOW) $(OPENROAD) flow/eco_image.tcl 2>&1 | grep "^image:"
-
-# Paths that the ECO changes, before on release 1.1's database and after on the ECO's, at SS, TT and FF
-.PHONY: eco-paths
-eco-paths: $(ECO_FLOW)/views/mannheim_bpu.spef $(FLOW)/views/mannheim_bpu.spef
-	@mkdir -p $(LOGS); \
-	for corner in $(SCAN_TIMING_CORNERS); do \
-		CHECK_CORNER=$$corner CHECK_DATABASE=$(FLOW)/6_final.odb CHECK_SPEF=$(VIEWS)/mannheim_bpu.spef \
-			CHECK_REPORT=$(ECO_FLOW)/reports/paths_before_$$corner.txt $(OPENROAD) scripts/eco_paths.tcl \
-			> $(LOGS)/7_paths_before_$$corner.log 2>&1 & \
-		CHECK_CORNER=$$corner CHECK_DATABASE=$(ECO_FLOW)/7_eco.odb CHECK_SPEF=$(ECO_VIEWS)/mannheim_bpu.spef \
-			CHECK_REPORT=$(ECO_FLOW)/reports/paths_after_$$corner.txt $(OPENROAD) scripts/eco_paths.tcl \
-			> $(LOGS)/7_paths_after_$$corner.log 2>&1 & \
-	done; \
-	wait; \
-	status=0; \
-	for corner in $(SCAN_TIMING_CORNERS); do \
-		for side in before after; do \
-			grep -E "^eco_paths: (SS|TT|FF) " $(LOGS)/7_paths_$${side}_$$corner.log | sed "s/^eco_paths:/eco_paths: $$side/"; \
-			grep -q "^eco_paths: wrote" $(LOGS)/7_paths_$${side}_$$corner.log || { status=1; \
-				echo "eco_paths: FAIL $$side $$corner, see $(LOGS)/7_paths_$${side}_$$corner.log"; }; \
-		done; \
-	done; \
-	exit $$status
-
-# Views of the ECO database
-ECO_VIEWS := $(ECO_FLOW)/views
-ECO_VIEW_FILES := $(call view_files,$(ECO_VIEWS))
-$(STAMPS)/eco_views.hash: $(ECO_FLOW)/7_eco.gds FORCE
-	$(call stamp,$(ECO_FLOW)/7_eco.odb $(VIEWS_INPUTS),DECAP_CELLS)
-$(eval $(call views_rules,$(ECO_VIEWS),$(STAMPS)/eco_views.hash,$(ECO_FLOW)/7_eco.odb,$(ECO_FLOW)/7_eco.v,$(ECO_FLOW)/7_eco.gds,7_))
-view_rules_eco = $(call timing_view,$(1),$(2),$(call view_tag,$(1),$(2)),$(ECO_VIEWS),$(STAMPS)/eco_views.hash,$(ECO_FLOW)/7_eco.odb,$(ECO_FLOW)/7_eco.v,7_)
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules_eco,$(mode),$(corner)))))
-.PHONY: eco-view-files
-eco-view-files: $(ECO_VIEW_FILES)
-eco-views: $(ECO_FLOW)/7_eco.gds
-	$(MAKE) --no-print-directory -j 6 eco-view-files
-	$(OPENROAD) -python scripts/check_views.py --database $(ECO_FLOW)/7_eco.odb --views $(ECO_VIEWS) \
-		--corners "$(VIEW_CORNERS)" 2>&1 | tee $(LOGS)/7_views_check.log | grep "^check_views:"
-
-# Own checks of the ECO database, each with the bad inputs that it must fail on
-# The chain report is traced from the ECO database, since the spare flop joined a chain after stitching.
-ECO_DATABASE ?= $(ECO_FLOW)/7_eco.odb
-ECO_NETLIST ?= $(ECO_FLOW)/7_eco.v
-ECO_CHAINS ?= $(ECO_FLOW)/reports/scan_chains.txt
-ECO_SPEF ?= $(ECO_VIEWS)/mannheim_bpu.spef
-.PHONY: eco-xcheck eco-conformance eco-slvt eco-scan-chains eco-scan-shift eco-scan-timing eco-spares \
-	eco-own-checks eco-checks-cases eco-mock
-eco-xcheck: $(ECO)/design.json
-	scripts/xcheck.sh $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)
-eco-conformance:
-	CHECK_DATABASE=$(ECO_DATABASE) CHECK_REPORT=$(ECO_FLOW)/reports/conformance.txt $(OPENROAD) scripts/conformance.tcl 2>&1 \
-		| grep "^conformance"
-eco-slvt:
-	CHECK_DATABASE=$(ECO_DATABASE) $(OPENROAD) scripts/slvt_share.tcl 2>&1 | grep "^slvt_share"
-eco-scan-chains:
-	@mkdir -p $(LOGS); \
-	CHECK_DATABASE=$(ECO_DATABASE) CHECK_REPORT=$(ECO_CHAINS) $(OPENROAD) scripts/scan_chains.tcl \
-		> $(LOGS)/7_scan_chains.log 2>&1; \
-	grep "^scan_chains:" $(LOGS)/7_scan_chains.log; \
-	if ! grep -qE "^scan_chains: (PASS|FAIL)" $(LOGS)/7_scan_chains.log; then \
-		echo "scan_chains: FAIL openroad stopped ($$(grep -m1 -E '^(Error|\[ERROR)' $(LOGS)/7_scan_chains.log)), see $(LOGS)/7_scan_chains.log"; \
-	fi; \
-	grep -q "^scan_chains: PASS" $(LOGS)/7_scan_chains.log
-eco-scan-shift:
-	tclsh scripts/scan_shift.tcl -netlist $(ECO_NETLIST) -report $(ECO_CHAINS) -out build/checks/eco_scan_shift
-eco-scan-timing:
-	@mkdir -p $(LOGS); \
-	for corner in $(SCAN_TIMING_CORNERS); do \
-		CHECK_CORNER=$$corner CHECK_DATABASE=$(ECO_DATABASE) CHECK_SPEF=$(ECO_SPEF) CHECK_SCAN_REPORT=$(ECO_CHAINS) \
-			CHECK_REPORT=$(ECO_FLOW)/reports/scan_timing_$$corner.txt $(OPENROAD) scripts/scan_timing.tcl \
-			> $(LOGS)/7_scan_timing_$$corner.log 2>&1 & \
-	done; \
-	wait; \
-	status=0; \
-	for corner in $(SCAN_TIMING_CORNERS); do \
-		grep -E "^scan_timing: ([0-9]+ chain|chain|from|to|PASS|FAIL)" $(LOGS)/7_scan_timing_$$corner.log; \
-		if ! grep -q "^scan_timing: PASS" $(LOGS)/7_scan_timing_$$corner.log; then \
-			status=1; \
-			grep -q "^scan_timing: FAIL" $(LOGS)/7_scan_timing_$$corner.log || echo "scan_timing: FAIL $$corner stopped \
-				($$(grep -m1 -E '^(Error|\[ERROR|Signal)' $(LOGS)/7_scan_timing_$$corner.log)), see $(LOGS)/7_scan_timing_$$corner.log"; \
-		fi; \
-	done; \
-	exit $$status
-eco-spares:
-	@mkdir -p $(LOGS); \
-	CHECK_SPARE_MODE=eco CHECK_DATABASE=$(ECO_DATABASE) CHECK_REPORT=$(ECO_FLOW)/reports/spare_list.txt \
-		$(OPENROAD) scripts/spare_list.tcl > $(LOGS)/7_spare_list.log 2>&1; \
-	status=$$?; \
-	grep "^spare_list:" $(LOGS)/7_spare_list.log; \
-	if ! grep -qE "^spare_list: (PASS|FAIL)" $(LOGS)/7_spare_list.log; then \
-		echo "spare_list: FAIL openroad stopped ($$(grep -m1 -E '^(Error|\[ERROR)' $(LOGS)/7_spare_list.log)), see $(LOGS)/7_spare_list.log"; \
-		status=1; \
-	fi; \
-	exit $$status
-# The scan checks read the chain report as it stands, so that a planted report is judged, and the own
-# checks trace it first.
-eco-own-checks:
-	@status=0; \
-	$(MAKE) -k eco-xcheck eco-slvt eco-conformance eco-spares || status=1; \
-	if $(MAKE) eco-scan-chains; then $(MAKE) -k eco-scan-shift eco-scan-timing || status=1; else status=1; fi; \
-	exit $$status
-eco-checks-cases: eco-scan-chains
-	ECO_DATABASE=$(ECO_DATABASE) ECO_NETLIST=$(ECO_NETLIST) ECO_CHAINS=$(ECO_CHAINS) ECO_SPEF=$(ECO_SPEF) \
-		ECO_FLOP=spare_16_flop scripts/eco_cases.sh
-# A stand-in ECO database from release 1.1's, for the checks' own tests
-eco-mock: $(FINAL)
-	scripts/eco_mock.sh
 
 # Continuous integration
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mannheim_bpu.function
-	$(MAKE) eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mannheim_bpu_eco.function
 	$(MAKE) xcheck xcheck-case
 	$(MAKE) place
 	$(MAKE) early check-floorplan check-floorplan-case PLACED=$(FLOW)/3_place.odb

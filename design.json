@@ -32,11 +32,11 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=flush_reuse +seed=3",
-      "+test=override +seed=4",
+      "+test=override,base_disable +seed=4",
       "+test=redirect +seed=5",
-      "+test=config +seed=6",
-      "+test=reset_mid +seed=7",
-      "+test=reset_handshake +seed=8",
+      "+test=config,base_disable_boundary +seed=6",
+      "+test=reset_mid,base_disable_reset +seed=7",
+      "+test=reset_handshake,base_disable_override_off +seed=8",
       "+test=reset_random +seed=9",
       "+test=training +seed=10",
       "+test=ckpt_dup_tag +seed=11"

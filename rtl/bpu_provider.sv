@@ -22,6 +22,7 @@ module bpu_provider
 
   input  logic squash_old,
   input  logic override_enable,
+  input  logic base_override_disable,
 
   // Tagged answer
   output logic tage_valid,
@@ -36,6 +37,7 @@ module bpu_provider
   logic taken;
   logic [SLOT_WIDTH-1:0] slot;
   logic redirect;
+  logic override_allowed;
   logic answer_valid;
   logic answer_clock;
   meta_t meta;
@@ -63,7 +65,10 @@ module bpu_provider
   // Compare with the fast answer
   assign taken = |direction;
   assign slot = first_slot(direction);
-  assign redirect = override_enable && (taken != fast_taken || (taken && slot != fast_slot));
+  // Drop the override of a base-table answer when disabled
+  // The hit term is ready early, so the compare path keeps its depth.
+  assign override_allowed = override_enable && !(base_override_disable && result_hit == '0);
+  assign redirect = override_allowed && (taken != fast_taken || (taken && slot != fast_slot));
   assign answer_valid = fast_valid && !squash_old;
 
   // Answer flags

@@ -39,6 +39,7 @@ module bpu_update
 
   // Configuration
   output logic override_enable,
+  output logic base_override_disable,
 
   // Table maintenance
   output logic maintain_enable,
@@ -101,7 +102,7 @@ module bpu_update
   logic decide_config;
   logic decide_clear;
   logic [2:0] holdoff;
-  logic [1:0] configuration;
+  logic [2:0] configuration;
 
   logic [6:1] train_stage;
   logic [QUEUE_INDEX_WIDTH-1:0] load_slot;
@@ -276,13 +277,14 @@ module bpu_update
   // Configuration register
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      configuration <= 2'b11;
+      configuration <= 3'b011;
     end else if (decide_config) begin
-      configuration <= entry_address[queue_head][1:0];
+      configuration <= entry_address[queue_head][2:0];
     end
   end
 
   assign override_enable = configuration[0];
+  assign base_override_disable = configuration[2];
 
   // Training schedule, read in stage 2 and write in stage 6
   always_ff @(posedge clk) begin

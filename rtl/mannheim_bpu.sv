@@ -70,6 +70,7 @@ module mannheim_bpu
   logic squash_young;
   logic squash_old;
   logic override_enable;
+  logic base_override_disable;
 
   logic cycle1_valid;
   logic [FETCH_TAG_WIDTH-1:0] cycle1_tag;
@@ -257,6 +258,7 @@ module mannheim_bpu
     .fast_slot        (fast_slot),
     .squash_old       (squash_old),
     .override_enable  (override_enable),
+    .base_override_disable (base_override_disable),
     .tage_valid       (tage_valid),
     .tage_tag         (tage_tag),
     .tage_dir         (tage_dir),
@@ -330,6 +332,7 @@ module mannheim_bpu
     .checkpoint_table_fold (checkpoint_table_fold),
     .checkpoint_known      (checkpoint_known),
     .override_enable       (override_enable),
+    .base_override_disable (base_override_disable),
     .maintain_enable       (maintain_enable),
     .maintain_write        (maintain_write),
     .maintain_clear        (maintain_clear),
