@@ -67,9 +67,10 @@ must keep the tags of live blocks distinct.
 ``req_ready`` is low in the cycle before each macro cycle that the update
 engine takes, in the two cycles after a redirect is accepted, while the
 tables are cleared, and when the checkpoint write buffer could overflow. Its
-exact rule is in the specification. With ``req_valid`` held high and one
-update every eight cycles, at least three requests are accepted in every four
-consecutive cycles.
+exact rule is in the specification. With ``req_valid`` held high, no redirect
+or clear, and at most one update every eight cycles (a single update
+included), at least three requests are accepted in every four consecutive
+cycles, from the first update on.
 
 Overrides
 ---------
@@ -104,7 +105,8 @@ request accepted in *r+3* or later uses it. Bits of blocks older than *j*
 whose answers came after *j*'s lookup are dropped, as the model does.
 ``req_ready`` and ``redir_ready`` are low in *r+1* and *r+2*. A redirect
 naming a tag whose checkpoint has not been written since reset restores the
-reset history.
+reset history: the pointer, every fold and the whole history ring are
+cleared, as at reset, and prediction recovers as new history builds up.
 
 Tag reuse
 ---------

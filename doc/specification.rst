@@ -33,7 +33,7 @@ Slots               16      instruction slots per block
 Fetch tag           6 bits  64 blocks in flight
 Global history      512     ring entries, one bit per block
 Update queue        4       entries
-Checkpoint buffer   4       entries
+Checkpoint buffer   5       entries
 =================== ======= ================================================
 
 The history length of tagged table *i* (1 to N) is
@@ -126,9 +126,11 @@ length L into W bits, inserting bit *b* does the following at one clock edge:
 * ``ring[ptr + 1] <= b``
 
 An override repair inverts ``ring[ptr]`` and bit 0 of every fold. A restore
-loads ``ptr`` and every fold from a checkpoint and leaves the ring as it is.
-The ring is written only by insertions and repairs. Reset clears the ring,
-the pointer and every fold.
+loads ``ptr`` and every fold from a checkpoint and leaves the ring as it is,
+except a restore of the reset history, which clears the ring in the same
+cycle. The ring is otherwise written only by insertions and repairs. Reset
+clears the ring, the pointer and every fold. Each fold therefore always equals
+the fold of the ring's last L bits.
 
 Hashes
 ------
@@ -269,7 +271,9 @@ follows.
 
 The checkpoint read data is chosen in this order: the newest entry of the
 checkpoint write buffer with that tag, else the macro's read data if the tag
-has been written since reset, else the reset history (pointer and folds 0).
+has been written since reset, else the reset history: the pointer and every
+fold are loaded with 0 and the ring is cleared at the end of *r+2*, as at
+reset.
 
 Checkpoint table
 ----------------
@@ -371,9 +375,19 @@ D+6 (W)   every prediction macro is written at the same indexes
 
 A lookup that reads a table before W sees the old row. With one update every
 eight cycles the stolen cycles fall exactly four cycles apart, so every four
-consecutive cycles hold three lookups. During a burst the next read follows
-the previous write by at least one cycle, and lookups still get three cycles
-in five.
+consecutive cycles hold three macro cycles for lookups. During a burst the
+next read follows the previous write by at least one cycle, and lookups still
+get three macro cycles in five.
+
+The checkpoint port limits lookups too. A training update's checkpoint read
+takes the port in the cycle after the update is accepted, so that cycle
+drains no buffered write and the checkpoint write buffer gains an entry. With
+one lookup a cycle the buffer then stays one entry fuller until a cycle
+without a lookup in cycle 1, such as the one after R - 1. The buffer holds
+five entries and the rule for ``req_ready`` admits four, so a single read
+costs no lookup. With ``req_valid`` held high, at most one update every
+eight cycles and no redirect or clear, every four consecutive cycles hold at
+least three accepted requests, from the first update of a stream on.
 
 A clear decided in *D* writes rows 0 to 255 in cycles *D+2* to *D+257*. A
 config or none packet uses no macro cycle. A dropped update is dequeued as a
@@ -416,9 +430,10 @@ cycle *t* from the state and inputs of cycle *t*:
 * the reset pipeline's first stage is not asserting reset
 * no prediction macro is written or read for a sweep or an update in *t+2*
 * no redirect was accepted in *t* or *t-1*
-* n + c1 + a <= 3, where n is the number of checkpoint buffer entries in
-  *t*, c1 is 1 if a valid lookup is in cycle 1 in *t*, and a is 1 if a
-  request is accepted in *t*
+* n + c1 + a <= 4, where n is the number of checkpoint buffer entries at
+  the start of *t*, c1 is 1 if a valid lookup is in cycle 1 in *t*, and a
+  is 1 if a request is accepted in *t*. The buffer therefore never holds
+  more than its five entries.
 
 ``upd_ready`` is high in *t+1* exactly when, in *t*:
 

@@ -61,6 +61,7 @@ module bpu_history
   logic redirect_taken;
 
   logic history_load;
+  logic reset_load;
   logic history_insert;
   logic history_repair;
   logic insert_bit;
@@ -136,6 +137,7 @@ module bpu_history
   assign repair_block = override && tage_taken != tage_fast_taken;
   assign insert_block = fast_valid && !squash_old;
   assign history_load = !redirect_accept && restore_load;
+  assign reset_load = history_load && !read_found && !read_known;
   assign history_insert = !redirect_accept && !restore_load && (restore_insert || insert_block);
   assign history_repair = !redirect_accept && !restore_load && !restore_insert && repair_block;
   assign insert_bit = restore_insert ? redirect_taken : fast_taken;
@@ -210,8 +212,9 @@ module bpu_history
   // overridden block's fast flag, so this inverts it without reading it back.
   assign write_value = history_insert ? insert_bit : tage_taken;
 
+  // A restore of the reset history clears the ring too, so that the folds stay the folds of the ring
   always_ff @(posedge clk) begin
-    if (logic_reset) begin
+    if (logic_reset || reset_load) begin
       ring <= '0;
     end else begin
       ring <= (ring & ~write_select) | (write_select & {RING_SIZE{write_value}});
@@ -219,7 +222,7 @@ module bpu_history
   end
 
   // Checkpoint write buffer
-  assign buffer_tail = buffer_head + buffer_count[BUFFER_INDEX_WIDTH-1:0];
+  assign buffer_tail = buffer_slot(buffer_head, buffer_count);
 
   for (genvar slot = 0; slot < BUFFER_DEPTH; slot++) begin : buffer
     logic entry_clock;
@@ -247,7 +250,7 @@ module bpu_history
       buffer_head <= '0;
       buffer_count <= '0;
     end else begin
-      buffer_head <= buffer_head + BUFFER_INDEX_WIDTH'(buffer_write);
+      buffer_head <= buffer_slot(buffer_head, COUNT_WIDTH'(buffer_write));
       buffer_count <= buffer_count + COUNT_WIDTH'(cycle1_valid) - COUNT_WIDTH'(buffer_write);
     end
   end
@@ -286,7 +289,7 @@ module bpu_history
     match_found = 1'b0;
     match_slot = buffer_head;
     for (int position = 0; position < BUFFER_DEPTH; position++) begin
-      slot = buffer_head + BUFFER_INDEX_WIDTH'(position);
+      slot = buffer_slot(buffer_head, COUNT_WIDTH'(position));
       if (COUNT_WIDTH'(position) < buffer_count && buffer_tag[slot] == read_tag) begin
         match_found = 1'b1;
         match_slot = slot;

@@ -35,9 +35,21 @@ package bpu_pkg;
   // Queues
   localparam int QUEUE_DEPTH = 4;
   localparam int QUEUE_INDEX_WIDTH = 2;
-  localparam int BUFFER_DEPTH = 4;
-  localparam int BUFFER_INDEX_WIDTH = 2;
+  // The checkpoint buffer holds one entry more than the lookup bound, since a training update's read can
+  // take the checkpoint port while lookups go on
+  localparam int BUFFER_DEPTH = 5;
+  localparam int BUFFER_INDEX_WIDTH = 3;
   localparam int COUNT_WIDTH = 3;
+  localparam int LOOKUP_BOUND = BUFFER_DEPTH - 1;
+
+  // Buffer slot at a distance from a slot, modulo the buffer depth
+  function automatic logic [BUFFER_INDEX_WIDTH-1:0] buffer_slot(logic [BUFFER_INDEX_WIDTH-1:0] slot,
+                                                                logic [COUNT_WIDTH-1:0] distance);
+    logic [BUFFER_INDEX_WIDTH:0] sum;
+    sum = (BUFFER_INDEX_WIDTH + 1)'(slot) + (BUFFER_INDEX_WIDTH + 1)'(distance);
+    return sum >= (BUFFER_INDEX_WIDTH + 1)'(BUFFER_DEPTH) ? BUFFER_INDEX_WIDTH'(sum - (BUFFER_INDEX_WIDTH + 1)'(BUFFER_DEPTH))
+                                                         : BUFFER_INDEX_WIDTH'(sum);
+  endfunction
 
   // History lengths of tables 1 to N for N = 5, 6 and 7
   function automatic int history_length(int table_number);

@@ -399,7 +399,8 @@ module bpu_update
   // Ready outputs
   assign maintain_soon = decide_train || train_stage[4] || decide_clear || clear_wait
                       || (sweep_active && sweep_row < INDEX_WIDTH'(254));
-  assign lookup_room = buffer_count + COUNT_WIDTH'(cycle1_valid) + COUNT_WIDTH'(request_accept) <= COUNT_WIDTH'(3);
+  assign lookup_room = buffer_count + COUNT_WIDTH'(cycle1_valid) + COUNT_WIDTH'(request_accept)
+                     <= COUNT_WIDTH'(LOOKUP_BOUND);
   assign clear_next = decide_clear || clear_wait || (sweep_active && sweep_row != '1);
 
   always_ff @(posedge clk) begin
