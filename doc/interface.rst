@@ -103,10 +103,19 @@ cancelled, including those of requests accepted in *r*. The history becomes
 *j*'s checkpoint followed by ``redir_taken`` at the end of *r+3*, and a
 request accepted in *r+3* or later uses it. Bits of blocks older than *j*
 whose answers came after *j*'s lookup are dropped, as the model does.
-``req_ready`` and ``redir_ready`` are low in *r+1* and *r+2*. A redirect
-naming a tag whose checkpoint has not been written since reset restores the
-reset history: the pointer, every fold and the whole history ring are
-cleared, as at reset, and prediction recovers as new history builds up.
+``req_ready`` and ``redir_ready`` are low in *r+1* and *r+2*.
+
+A redirect may name a block only if, since the block's lookup, the history
+has never held more than 256 bits of younger blocks. More younger bits would
+overwrite ring bits that the restored history still reads. A back end that
+updates and retires blocks in lookup order always meets this, because at
+most 63 younger blocks are live.
+
+A redirect naming a tag whose checkpoint has not been written since reset
+restores the reset history: the pointer, every fold and the whole history
+ring are cleared, as at reset, and prediction recovers as new history builds
+up. The 256-bit limit does not apply to such a redirect, because the ring
+is cleared with the reset history.
 
 Tag reuse
 ---------
@@ -135,20 +144,23 @@ An accepted training update carries the block address, the branch and taken
 masks, the misprediction flag and slot, and the block's ``tage_meta``. The
 engine reads the block's checkpoint, rebuilds every index and tag, and
 read-modify-writes every prediction table (the specification gives the
-rules). The update is applied between 9 and a few tens of cycles after it
-is accepted, in order with other updates and packets.
+rules). Updates and packets are applied in order. An update is applied
+between 9 and a few tens of cycles after it is accepted, or, when a clear
+is queued ahead of it, after the clear ends.
 
 A config packet (``upd_op`` 1) sets the override enable from ``upd_addr[0]``
-and the allocate enable from ``upd_addr[1]``. From release 1.2 on it also sets
-base override disable from ``upd_addr[2]``. With that bit at 1, a tagged
-answer from the base table (``tage_meta[8:6]`` at 0) never has
-``tage_redirect`` set, so it squashes nothing and repairs no history, while an
-answer with a tagged provider redirects as before. Release 1.2 makes the bit
-by a metal-only ECO on release 1.1, and with it at 0 (its reset value) the
-ports behave exactly as in release 1.1. A clear packet (``upd_op`` 2)
-writes every prediction table with its clear value. During the clear, which
-takes 256 cycles, every ready output is low. The history and the checkpoints
-are not changed. A packet with ``upd_op`` 3 is accepted and has no effect.
+and the allocate enable from ``upd_addr[1]``, and base override disable from
+``upd_addr[2]``. With that bit at 1, a tagged answer from the base table
+(``tage_meta[8:6]`` at 0) never has ``tage_redirect`` set, so it squashes
+nothing and repairs no history, while an answer with a tagged provider
+redirects as before. The bit resets to 0, which overrides base-table answers
+as the other tagged ones. A clear packet (``upd_op`` 2)
+writes every prediction table with its clear value, one row a cycle. The
+history and the checkpoints are not changed. A clear decided in cycle *D*
+(the cycle in which the engine takes it from the queue) writes the rows in
+*D+2* to *D+257*. ``req_ready`` is low in *D+1* to *D+256*, and
+``upd_ready`` and ``redir_ready`` in *D+1* to *D+257*. A packet with
+``upd_op`` 3 is accepted and has no effect.
 
 ``upd_ready`` is low when the queue is full, during a clear, and for one
 cycle after a cycle in which an update and a redirect were both accepted.
@@ -195,10 +207,11 @@ Clear packet and queued updates                 In order. Updates before the cle
 Update naming a tag not written since reset     Accepted and dropped.
 Reset in mid-transfer                           With ``rst_n`` low in cycle *a*, a request
                                                 accepted in *a* gets only its fast answer and
-                                                one accepted later gets none. Updates and
-                                                redirects accepted from *a* on, and queued
-                                                updates not written by the end of *a+3*, are
-                                                dropped.
+                                                one accepted later gets none. Updates
+                                                accepted from *a* on, and queued updates not
+                                                written by the end of *a+3*, are dropped. A
+                                                redirect accepted in *a* to *a+2* still
+                                                squashes, and only its restore is lost.
 =============================================== =============================================
 
 Reset
@@ -207,7 +220,8 @@ Reset
 Hold ``rst_n`` low for at least 4 cycles. If ``rst_n`` is low in cycle *a*,
 every ready output is low from *a+3*, and every answer flag is 0 from *a+4*.
 Answers shown up to *a+3* are those of requests accepted before the reset,
-and nothing accepted before is answered or applied after *a+3*. After ``rst_n`` rises in cycle *b*, the tables
-are cleared and ``req_ready`` can first be high in *b+258*. The checkpoint
-table keeps its contents, but no update or redirect can use a checkpoint
-from before the reset.
+and nothing accepted before is answered or applied after *a+3*. After
+``rst_n`` rises in cycle *b*, the tables are cleared, ``req_ready`` can first
+be high in *b+258*, and ``upd_ready`` and ``redir_ready`` in *b+259*. The
+checkpoint table keeps its contents, but no update or redirect can use a
+checkpoint from before the reset.

@@ -195,9 +195,9 @@ OR of ``tage_dir`` and ``tage_slot`` the lowest slot with ``tage_dir`` set
 (0 when none is); neither is a port, but both are used below.
 
 ``tage_redirect`` is set when overrides are enabled and either the taken flags
-differ or both are taken at different slots. From release 1.2 on it is also
-held at 0 for a base-table answer while base override disable is set (see the
-configuration register).
+differ or both are taken at different slots. It is held at 0 for a
+base-table answer while base override disable is set (see the configuration
+register).
 
 ``tage_meta`` is returned by the back end unchanged in ``upd_meta``:
 
@@ -314,25 +314,22 @@ Bit   Name                     Reset Effect
 0     override enable          1     ``tage_redirect`` can be set
 1     allocate enable          1     a mispredicted update can allocate
 2     base override disable    0     an answer from the base table never
-                                     overrides (release 1.2)
+                                     overrides
 ===== ======================== ===== ==============================================
 
-A config packet copies ``upd_addr[1:0]`` into the register, and from release
-1.2 on ``upd_addr[2:0]``. The other address bits are ignored. The new value is
+A config packet copies ``upd_addr[2:0]`` into the register. The other address
+bits are ignored. The new value is
 used from the cycle after the packet's decision cycle: a tagged answer whose
 provider select runs in that cycle or later sees it, and one that runs in the
 decision cycle sees the old value.
 
-Release 1.2 adds bit 2 as a metal-only ECO on the release 1.1 layout. With the
-bit at 1, a tagged answer whose provider is the base table (``tage_meta[8:6]``
+With bit 2 at 1, a tagged answer whose provider is the base table (``tage_meta[8:6]``
 is 0, no tagged table hits) has ``tage_redirect`` at 0. It therefore squashes
 nothing and makes no history repair. ``tage_valid``, ``tage_tag``,
 ``tage_dir`` and ``tage_meta`` are unchanged, and an answer with a tagged
 provider redirects as with the bit at 0. Training, allocation, the fast table
 and the checkpoints do not depend on the bit, and override enable at 0 still
-suppresses every redirect. With the bit at 0 the block behaves exactly as
-release 1.1, so a back end that writes 0 to the unused address bits sees no
-change. The logic reset clears the bit.
+suppresses every redirect. The logic reset clears the bit.
 
 Checkpoint read of a training update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -423,30 +420,37 @@ Ready outputs
 -------------
 
 Each ready output is a register. Its value in cycle *t+1* is decided in
-cycle *t* from the state and inputs of cycle *t*:
+cycle *t* from the state and inputs of cycle *t*.
 
 ``req_ready`` is high in *t+1* exactly when, in *t*:
 
 * the reset pipeline's first stage is not asserting reset
 * no prediction macro is written or read for a sweep or an update in *t+2*
 * no redirect was accepted in *t* or *t-1*
-* n + c1 + a <= 4, where n is the number of checkpoint buffer entries at
-  the start of *t*, c1 is 1 if a valid lookup is in cycle 1 in *t*, and a
-  is 1 if a request is accepted in *t*. The buffer therefore never holds
-  more than its five entries.
+* n + c1 + a <= 4
+
+In the last rule, n is the number of entries in the checkpoint write buffer
+at the start of *t*, c1 is 1 if a valid lookup is in cycle 1 in *t*, and a
+is 1 if a request is accepted in *t*. The rule keeps the buffer within its
+five entries.
 
 ``upd_ready`` is high in *t+1* exactly when, in *t*:
 
 * the reset pipeline's first stage is not asserting reset
-* no clear will be in progress or pending in *t+1*
+* no clear is decided in *t*, and no row is written for a clear in *t+1*
 * the queue will hold at most three entries in *t+1*
 * an update and a redirect are not both accepted in *t*
 
 ``redir_ready`` is high in *t+1* exactly when, in *t*:
 
 * the reset pipeline's first stage is not asserting reset
-* no clear will be in progress or pending in *t+1*
+* no clear is decided in *t*, and no row is written for a clear in *t+1*
 * no redirect is accepted in *t* and none was in *t-1*
+
+For a clear decided in *D*, ``req_ready`` is low in *D+1* to *D+256*, and
+``upd_ready`` and ``redir_ready`` are low in *D+1* to *D+257*. A lookup
+accepted in *D+257* reads the tables in *D+258*, the cycle after the last
+row is written.
 
 Reset
 -----
@@ -456,16 +460,22 @@ port and passes through two more stages. The ready registers are cleared while
 the first stage asserts reset, and every other register with a reset value
 while the second does, one cycle later. If ``rst_n`` is low in cycle *a*, the
 ready outputs are therefore low from *a+3*, and the rest of the logic is
-cleared at the end of *a+3*. With ``test_mode`` high, both use ``rst_n``
-directly so that the tester controls reset.
+cleared at the end of *a+3*. The minimum reset length is 4 cycles of
+``rst_n`` low.
 
-The minimum reset length is 4 cycles of ``rst_n`` low. After reset, the
-engine clears every prediction table as a clear packet does, starting in the
-first cycle after the logic leaves reset. If ``rst_n`` rises in cycle *b*,
-the sweep writes rows 0 to 255 in cycles *b+3* to *b+258*, and ``req_ready``
-can first be high in *b+258*. The history, the checkpoint written vector, the
+After reset, the engine clears every prediction table as a clear packet
+does, starting in the first cycle after the logic leaves reset. If ``rst_n``
+rises in cycle *b*, the sweep writes rows 0 to 255 in cycles *b+3* to
+*b+258*, ``req_ready`` can first be high in *b+258*, and ``upd_ready`` and
+``redir_ready`` in *b+259*. The history, the checkpoint written vector, the
 queues and the configuration register take their reset values, and the
 checkpoint table keeps its contents.
+
+With ``test_mode`` high, the ready registers and the rest of the logic both
+use ``rst_n`` directly so that the tester controls reset. If ``rst_n`` is low
+in cycle *a*, both are then cleared at the end of *a*. After ``rst_n`` rises
+in *b*, the sweep writes rows 0 to 255 in *b* to *b+255*, ``req_ready`` can
+first be high in *b+255*, and ``upd_ready`` and ``redir_ready`` in *b+256*.
 
 Clocking and test
 -----------------
@@ -529,11 +539,15 @@ table count the last table stands alone west of the checkpoint column, with
 its pins facing east across the open ground above the checkpoint toward the
 base table's pins. The base table fills the north-east corner with its pins
 to the west. The fast table stands in a column between the second and third
-pairs, next to the middle of the south edge where its answer leaves, as low
-as the port registers allow (6.48 um above the core edge), with its pins to
-the east. The checkpoint table fills the south-east corner with its pins to
-the west, facing a placement keep-out of 15 um that keeps the pin field open
-for its 512 data pins. No other macro's pins are within 20 um of them. Every
+pairs, next to the middle of the south edge where its answer leaves, with its
+pins to the east. The flow places its lower edge 6 um above the core edge,
+for the port registers, and snaps it down to a multiple of 2.16 um in die
+coordinates, as it does for every macro, so the table stands at y = 6.48 um
+of the die, 4.32 um above the core edge. The snap keeps the macro pins on
+track, because 2.16 um is the least common multiple of the 48 nm M4 pin
+pitch and the 0.27 um row height. The checkpoint table fills the south-east
+corner with its pins to the west, facing a placement keep-out of 15 um that
+keeps the pin field open for its 512 data pins. No other macro's pins are within 20 um of them. Every
 macro has a 2 um halo.
 
 The power grid has straps on M8 (horizontal) and M9 (vertical) only, with via
@@ -578,12 +592,14 @@ Clocking and timing budget
 The clock enters at the middle of the south edge. The tree is built from a
 ``BUFx12f`` root with ``BUFx4`` to ``BUFx12f`` buffers, and the ICG cells
 are balanced with the flops that they drive. Leaf clusters hold at most 16
-sinks within 40 um, and any clock wire longer than 30 um is split by a
-buffer after legalization, which keeps the clock-pin slew under the 60 ps
-limit at TT. The update engine's training registers need this, because they
-are spread along the tables that they write.
+sinks within 40 um. After legalization, the sinks of a leaf net that lie
+more than 35 um (Manhattan distance) from its driver are moved to a new
+buffer at their centroid, provided that there are at least two of them.
+This keeps the clock-pin slew under the 60 ps limit at TT. The update
+engine's training registers need it, because they are spread along the
+tables that they write.
 
-With the flow setting ``EARLY_SRAM_CLOCKS=1``, which the next release
+With the flow setting ``EARLY_SRAM_CLOCKS=1``, which the release build
 uses, the SRAM clock pins are balanced ahead of the registers. The tree builder
 reads copies of the SRAM views with an insertion delay on ``clk``, which
 ``flow/cts.tcl`` sets for each SRAM, and leaves that much delay out of each
