@@ -1,8 +1,27 @@
 # Clock trunk routing
 
+# Tell a clock gate that drives buffers, inverters or gates of its own subtree
+# The net into such a gate lies above the last buffer level of the flops behind it, so it is trunk.
+proc drives_tree {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[[$load getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|INV|CKINV|HB|ICG)} [[[$load getInst] getMaster] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Return the trunk nets of the clock network, traced from the clock port
-# A net whose loads are all clock pins of flops, gates or macros is a leaf. Every other net that the
-# tracing reaches through buffers, inverters and clock gates is trunk.
+# A net whose loads are all clock pins of flops, macros or gates without a subtree of their own is a leaf.
+# Every other net that the tracing reaches through buffers, inverters and clock gates is trunk.
 proc trunk_nets {port} {
     set block [ord::get_db_block]
     set pending [list [[$block findBTerm $port] getNet]]
@@ -27,7 +46,7 @@ proc trunk_nets {port} {
                     lappend outputs [$output getNet]
                 }
             }
-            set sink [expr {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK"}]
+            set sink [expr {[[$inst getMaster] isBlock] || ([[$iterm getMTerm] getSigType] eq "CLOCK" && ![drives_tree $inst])}]
             if {!$sink && [llength $outputs]} {
                 set leaf 0
             }

@@ -328,9 +328,29 @@ if {$routed} {
     puts "conformance: reserved tracks not applicable before routing"
 }
 
+# Tell a clock gate that drives buffers, inverters or gates of its own subtree
+# The net into such a gate lies above the last buffer level of the flops behind it, so it is trunk.
+proc drives_tree {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[[$load getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|INV|CKINV|HB|ICG)} [[[$load getInst] getMaster] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Trace the clock network from the clk port through buffers, inverters and clock gates
-# A net whose loads are all clock pins of flops, gates or macros is a leaf and may use any layer.
-# Every other net of the network is trunk. The tree's dummy loads drive nothing and count as sinks.
+# A net whose loads are all clock pins of flops, macros or gates without a subtree of their own is a leaf
+# and may use any layer. Every other net of the network is trunk. The tree's dummy loads drive nothing and
+# count as sinks.
 set clock_port [$block findBTerm clk]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
     fail "no net on port clk"
@@ -360,7 +380,7 @@ while {[llength $pending]} {
                 lappend outputs [$output getNet]
             }
         }
-        set sink [expr {[$master isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK"}]
+        set sink [expr {[$master isBlock] || ([[$iterm getMTerm] getSigType] eq "CLOCK" && ![drives_tree $inst])}]
         if {!$sink && [llength $outputs]} {
             set leaf 0
         }

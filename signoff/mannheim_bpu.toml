@@ -63,6 +63,14 @@ needs = ["build/flow/6_final.odb"]
 release = true
 
 [[fault]]
+name = "conformance_gate_feed_m3"
+build = "scripts/plant_case.sh --in-copy tests/cases/conformance/gate_feed_m3.tcl"
+command = "make conformance"
+says = "conformance: FAIL"
+needs = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
 name = "conformance_padding_lost"
 build = "scripts/plant_case.sh --in-copy tests/cases/conformance/padding_lost.tcl"
 command = "make conformance"
