@@ -11,15 +11,16 @@ NUM_THREADS ?= 8
 export NUM_THREADS
 
 # Flow settings, each 0 or 1 and on by default: spare cell clusters at placement, early SRAM clocks at
-# the clock tree, padding around the clock trunk's cells from the clock tree on, decaps at global
-# routing. Each enters the input hash of the stages that it changes. With all four at 0 the stages
-# up to global routing run the commands of release 1.0.1.
+# the clock tree, padding around the clock trunk's cells from the clock tree on, staggered trunk cells at
+# the clock tree, decaps at global routing. Each enters the input hash of the stages that it changes.
+# With all five at 0 the stages up to global routing run the commands of release 1.0.1.
 SPARE_CELLS ?= 1
 EARLY_SRAM_CLOCKS ?= 1
 TRUNK_PADDING ?= 1
+TRUNK_STAGGER ?= 1
 DECAP_CELLS ?= 1
-export SPARE_CELLS EARLY_SRAM_CLOCKS TRUNK_PADDING DECAP_CELLS
-$(foreach setting,SPARE_CELLS EARLY_SRAM_CLOCKS TRUNK_PADDING DECAP_CELLS,\
+export SPARE_CELLS EARLY_SRAM_CLOCKS TRUNK_PADDING TRUNK_STAGGER DECAP_CELLS
+$(foreach setting,SPARE_CELLS EARLY_SRAM_CLOCKS TRUNK_PADDING TRUNK_STAGGER DECAP_CELLS,\
 	$(if $(filter-out 0 1,$($(setting)))$(filter-out 1,$(words $($(setting)))),$(error $(setting) must be 0 or 1, not '$($(setting))')))
 
 # Yosys's abc hangs with a long temporary path.
@@ -95,7 +96,7 @@ place: $(FLOW)/3_place.odb
 # Clock tree
 CTS_INPUTS := $(FLOW)/3_place.odb $(COMMON) flow/cts.tcl flow/clock_trunk.tcl constraints/func.sdc
 $(STAMPS)/cts.hash: $(FLOW)/3_place.odb FORCE
-	$(call stamp,$(CTS_INPUTS),EARLY_SRAM_CLOCKS TRUNK_PADDING)
+	$(call stamp,$(CTS_INPUTS),EARLY_SRAM_CLOCKS TRUNK_PADDING TRUNK_STAGGER)
 $(FLOW)/4_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log | grep -E "^(cts|flow):"
 	REPORT_STAGE=4_cts $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/4_cts_report.log | grep -E "^report:"

@@ -78,6 +78,90 @@ proc pad_trunk_cells {sites} {
     return [dict size $insts]
 }
 
+# Return the pairs of trunk pins of different nets in neighbouring rows closer than reach across the rows
+proc stacked_trunk_pins {reach} {
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set pins {}
+    foreach net [trunk_nets clk] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$inst getBBox] yMin] / $row_height}] $inst $net]
+        }
+    }
+    set pins [lsort -integer -index 0 $pins]
+    set pairs {}
+    for {set first 0} {$first < [llength $pins]} {incr first} {
+        lassign [lindex $pins $first] x row inst net
+        for {set second [expr {$first + 1}]} {$second < [llength $pins]} {incr second} {
+            lassign [lindex $pins $second] other_x other_row other other_net
+            if {$other_x - $x >= $limit} {
+                break
+            }
+            if {abs($other_row - $row) == 1 && $other ne $inst && $other_net ne $net} {
+                lappend pairs [list $inst $other [expr {$other_x - $x}]]
+            }
+        }
+    }
+    return $pairs
+}
+
+# Move trunk cells apart where their pins stack in neighbouring rows, and return the pairs left
+# Each trunk pin takes a via stack up to M6. Stacks within a few tracks of each other in neighbouring
+# rows left M6 spacing faults and wires off the clock layers that three mend rounds of the trunk route
+# could not clear, among the gates of the update queue's arrival clocks and their first buffers.
+proc stagger_trunk_cells {reach rounds} {
+    set block [ord::get_db_block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set pairs [stacked_trunk_pins $reach]
+        if {[llength $pairs] == 0} {
+            break
+        }
+        set moved {}
+        foreach pair $pairs {
+            lassign $pair inst other distance
+            if {[dict exists $moved [$inst getName]] || [dict exists $moved [$other getName]]} {
+                continue
+            }
+            lassign [$other getLocation] x y
+            set step [expr {(($limit - $distance) / $site_width + 2) * $site_width}]
+            set box [$other getBBox]
+            set inside 0
+            foreach row [$block getRows] {
+                set row_box [$row getBBox]
+                if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] + $step
+                        && [$row_box xMax] >= [$box xMax] + $step} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                continue
+            }
+            $other setLocation [expr {$x + $step}] $y
+            dict set moved [$other getName] $other
+        }
+
+        # Hold the moved cells while the others make room, or legalization puts them back in the gap they left
+        dict for {name inst} $moved {
+            $inst setPlacementStatus FIRM
+        }
+        detailed_placement
+        dict for {name inst} $moved {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    return [stacked_trunk_pins $reach]
+}
+
 # Return a point of a master in block coordinates
 proc placed_point {inst x y} {
     set transform [$inst getTransform]

@@ -197,6 +197,15 @@ puts "cts: split $split long leaf nets"
 detailed_placement
 check_placement -verbose
 
+# Stagger the trunk's via stacks
+set trunk_stagger [flow_setting TRUNK_STAGGER]
+if {$trunk_stagger} {
+    set stacked [llength [stacked_trunk_pins 0.6]]
+    set left [llength [stagger_trunk_cells 0.6 10]]
+    puts "cts: $stacked pairs of trunk pins within 0.6 um in neighbouring rows, $left after staggering"
+    check_placement -verbose
+}
+
 # Count the sinks on each clock net level
 set trunk 0
 set leaf 0
