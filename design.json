@@ -30,16 +30,16 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=flush_reuse +seed=3",
+      "+test=random,update_burst +seed=2",
+      "+test=flush_reuse,lookup_windows +seed=3",
       "+test=override,base_disable +seed=4",
-      "+test=redirect +seed=5",
+      "+test=redirect,reset_history_ring +seed=5",
       "+test=config,base_disable_boundary +seed=6",
       "+test=reset_mid,base_disable_reset +seed=7",
       "+test=reset_handshake,base_disable_override_off +seed=8",
       "+test=reset_random +seed=9",
       "+test=training +seed=10",
-      "+test=ckpt_dup_tag +seed=11"
+      "+test=ckpt_dup_tag,ckpt_dup_update,ckpt_deep_read +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -101,9 +101,12 @@ module bpu_model #(
     logic [MAX_TAGGED-1:0][127:0] tagged_row;
   } job_t;
 
+  // Checkpoint with the cycle it was taken and whether its folds were those of the ring
   typedef struct packed {
     logic [5:0] tag;
     history_t   history;
+    longint     taken;
+    logic       on_ring;
   } buffered_t;
 
   // Prediction tables
@@ -113,11 +116,14 @@ module bpu_model #(
 
   // History and checkpoints
   logic [511:0] ring;
+  longint       ring_written [512];
+  logic         folds_on_ring;
   history_t     history;
-  history_t     checkpoint_macro [64];
+  buffered_t    checkpoint_macro [64];
   logic [63:0]  checkpoint_written;
   buffered_t    checkpoint_buffer [5];
   int           buffer_count;
+  int           buffer_head;         // slot of the oldest entry, drains since reset modulo 5
   logic [63:0]  checkpoint_shadowed;
 
   // Update engine
@@ -135,6 +141,9 @@ module bpu_model #(
   logic [5:0]   redirect_tag;
   logic         redirect_taken;
   history_t     restore_history;
+  logic         restore_reset;
+  longint       restore_taken;
+  logic         restore_on_ring;
 
   // Lookup pipeline, cycles 1 to 3
   logic         stage_valid [1:3];
@@ -180,6 +189,18 @@ module bpu_model #(
   int           count_restore_drained;
   int           count_update_both;
   int           count_update_drained;
+  int           count_fold_checks;
+  int           count_restore_off_ring;
+
+  // Buffered reads by position from the head and head slot, and the last of each kind
+  int           count_restore_depth [5][5];
+  int           count_update_depth [5][5];
+  int           last_restore_position;
+  int           last_restore_head;
+  longint       last_restore_cycle;
+  int           last_update_position;
+  int           last_update_head;
+  longint       last_update_cycle;
 
   initial begin
     cycle = 0;
@@ -211,6 +232,19 @@ module bpu_model #(
     count_restore_drained = 0;
     count_update_both = 0;
     count_update_drained = 0;
+    count_fold_checks = 0;
+    count_restore_off_ring = 0;
+    for (int position = 0; position < 5; position++)
+      for (int slot = 0; slot < 5; slot++) begin
+        count_restore_depth[position][slot] = 0;
+        count_update_depth[position][slot] = 0;
+      end
+    last_restore_position = -1;
+    last_restore_head = -1;
+    last_restore_cycle = -1;
+    last_update_position = -1;
+    last_update_head = -1;
+    last_update_cycle = -1;
     reset_port_n = 1'b0;
     reset_first_n = 1'b0;
     reset_second_n = 1'b0;
@@ -265,16 +299,69 @@ module bpu_model #(
     end
     next.ptr = history.ptr + 9'd1;
     ring[next.ptr] = inserted;
+    ring_written[next.ptr] = cycle;
     history = next;
   endtask
 
   task automatic repair_newest();
     ring[history.ptr] = ~ring[history.ptr];
+    ring_written[history.ptr] = cycle;
     history.fast[0] = ~history.fast[0];
     for (int i = 1; i <= NUM_TAGGED; i++) begin
       history.index[i-1][0] = ~history.index[i-1][0];
       history.tag1[i-1][0] = ~history.tag1[i-1][0];
       history.tag2[i-1][0] = ~history.tag2[i-1][0];
+    end
+  endtask
+
+  // Fold of the ring's newest bits by definition, H[k] entering at bit k mod width
+  function automatic int unsigned ring_fold(int width, int length);
+    int unsigned fold;
+    logic [8:0] position;
+    fold = 0;
+    for (int k = 0; k < length; k++) begin
+      position = history.ptr - 9'(k);
+      if (ring[position])
+        fold = fold ^ (32'd1 << (k % width));
+    end
+    return fold;
+  endfunction
+
+  // Ring bits of a checkpoint still as they were when it was taken
+  function automatic logic ring_kept(logic [8:0] ptr, longint taken);
+    logic [8:0] position;
+    for (int k = 0; k < history_length(NUM_TAGGED); k++) begin
+      position = ptr - 9'(k);
+      if (ring_written[position] >= taken)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic clear_ring();
+    ring = '0;
+    for (int position = 0; position < 512; position++)
+      ring_written[position] = cycle;
+  endtask
+
+  // Compare every fold with the ring
+  task automatic check_folds(string event_name);
+    int length;
+    count_fold_checks++;
+    if (32'(history.fast) != ring_fold(8, 8))
+      fault($sformatf("fast fold 'h%0h differs from the ring's 'h%0h after %s", history.fast,
+                      ring_fold(8, 8), event_name));
+    for (int i = 1; i <= NUM_TAGGED; i++) begin
+      length = history_length(i);
+      if (32'(history.index[i-1]) != ring_fold(8, length))
+        fault($sformatf("index fold of table %0d 'h%0h differs from the ring's 'h%0h after %s", i,
+                        history.index[i-1], ring_fold(8, length), event_name));
+      if (32'(history.tag1[i-1]) != ring_fold(12, length))
+        fault($sformatf("first tag fold of table %0d 'h%0h differs from the ring's 'h%0h after %s", i,
+                        history.tag1[i-1], ring_fold(12, length), event_name));
+      if (32'(history.tag2[i-1]) != ring_fold(11, length))
+        fault($sformatf("second tag fold of table %0d 'h%0h differs from the ring's 'h%0h after %s", i,
+                        history.tag2[i-1], ring_fold(11, length), event_name));
     end
   endtask
 
@@ -402,19 +489,30 @@ module bpu_model #(
     return found;
   endfunction
 
-  // Checkpoint read, buffer first
-  function automatic history_t checkpoint_read(logic [5:0] tag, output int source);
+  // Position of the newest buffered checkpoint of a tag from the head, or -1
+  function automatic int newest_position(logic [5:0] tag);
+    for (int i = buffer_count - 1; i >= 0; i--)
+      if (checkpoint_buffer[i].tag == tag)
+        return i;
+    return -1;
+  endfunction
+
+  // Checkpoint read, buffer first. The reset history is on the ring, which its restore clears.
+  function automatic buffered_t checkpoint_read(logic [5:0] tag, output int source);
+    buffered_t reset_history;
     for (int i = buffer_count - 1; i >= 0; i--)
       if (checkpoint_buffer[i].tag == tag) begin
         source = 0;
-        return checkpoint_buffer[i].history;
+        return checkpoint_buffer[i];
       end
     if (checkpoint_written[tag]) begin
       source = 1;
       return checkpoint_macro[tag];
     end
     source = 2;
-    return '0;
+    reset_history = '0;
+    reset_history.on_ring = 1'b1;
+    return reset_history;
   endfunction
 
   // Clear in progress or pending, pending being the cycle between the decision and row 0
@@ -577,10 +675,14 @@ module bpu_model #(
     for (int row = 0; row < 256; row++)
       clear_row(row);
     ring = '0;
+    for (int position = 0; position < 512; position++)
+      ring_written[position] = now;
+    folds_on_ring = 1'b1;
     history = '0;
     checkpoint_written = '0;
     checkpoint_shadowed = '0;
     buffer_count = 0;
+    buffer_head = 0;
     queue_count = 0;
     job_count = 0;
     last_decision = -NEVER;
@@ -591,6 +693,9 @@ module bpu_model #(
     redirect_tag = '0;
     redirect_taken = 1'b0;
     restore_history = '0;
+    restore_reset = 1'b0;
+    restore_taken = 0;
+    restore_on_ring = 1'b1;
     for (int k = 1; k <= 3; k++) begin
       stage_valid[k] = 1'b0;
       stage_tag[k] = '0;
@@ -636,6 +741,8 @@ module bpu_model #(
     int source;
     int lookups_in_flight;
     int kept;
+    buffered_t restored;
+    string history_change;
     entry_t head;
     entry_t arriving;
     job_t job;
@@ -651,7 +758,7 @@ module bpu_model #(
     if (reset_second) begin
       if (!test_mode && (request_taken || update_taken || redirect_taken_now))
         fault("transfer accepted while the logic is in reset");
-      next_req_ready = !reset_first && !macro_busy(cycle + 2) && buffer_count <= 3;
+      next_req_ready = !reset_first && !macro_busy(cycle + 2) && buffer_count <= 4;
       next_upd_ready = !reset_first && !clear_busy(cycle + 1);
       next_redir_ready = !reset_first && !clear_busy(cycle + 1);
       reset_state(cycle);
@@ -683,7 +790,16 @@ module bpu_model #(
           count_restore_both++;
         else if (buffered_entries(redirect_tag) == 1 && checkpoint_shadowed[redirect_tag])
           count_restore_drained++;
-        restore_history = checkpoint_read(redirect_tag, source);
+        last_restore_position = newest_position(redirect_tag);
+        last_restore_head = buffer_head;
+        last_restore_cycle = cycle;
+        if (last_restore_position >= 0)
+          count_restore_depth[last_restore_position][buffer_head]++;
+        restored = checkpoint_read(redirect_tag, source);
+        restore_history = restored.history;
+        restore_taken = restored.taken;
+        restore_on_ring = restored.on_ring;
+        restore_reset = source == 2;
         port_busy = 1'b1;
         count_restores++;
         if (source == 0)
@@ -706,7 +822,12 @@ module bpu_model #(
               count_update_both++;
             else if (buffered_entries(queue[i].tag) == 1 && checkpoint_shadowed[queue[i].tag])
               count_update_drained++;
-            queue[i].history = checkpoint_read(queue[i].tag, source);
+            last_update_position = newest_position(queue[i].tag);
+            last_update_head = buffer_head;
+            last_update_cycle = cycle;
+            if (last_update_position >= 0)
+              count_update_depth[last_update_position][buffer_head]++;
+            queue[i].history = checkpoint_read(queue[i].tag, source).history;
             if (source == 0)
               count_update_buffer++;
             else
@@ -770,7 +891,7 @@ module bpu_model #(
       // Ready registers
       lookups_in_flight = buffer_count + (stage_valid[1] ? 1 : 0) + (request_taken ? 1 : 0);
       next_req_ready = !reset_first && !macro_busy(cycle + 2) && !redirect_taken_now &&
-                       redirect_cycle != cycle - 1 && lookups_in_flight <= 3;
+                       redirect_cycle != cycle - 1 && lookups_in_flight <= 4;
       next_upd_ready = !reset_first && !clear_busy(cycle + 1) &&
                        queue_count + (update_taken ? 1 : 0) <= 3 &&
                        !(update_taken && redirect_taken_now);
@@ -808,21 +929,24 @@ module bpu_model #(
       // newer one is still buffered.
       if (write_buffer) begin
         checkpoint_shadowed[checkpoint_buffer[0].tag] = buffered_entries(checkpoint_buffer[0].tag) > 1;
-        checkpoint_macro[checkpoint_buffer[0].tag] = checkpoint_buffer[0].history;
+        checkpoint_macro[checkpoint_buffer[0].tag] = checkpoint_buffer[0];
         for (int i = 0; i < buffer_count - 1; i++)
           checkpoint_buffer[i] = checkpoint_buffer[i + 1];
         buffer_count--;
+        buffer_head = (buffer_head + 1) % 5;
       end
       if (stage_valid[1]) begin
         if (buffered_entries(stage_tag[1]) > 0)
           count_duplicate_tags++;
-        if (buffer_count >= 4)
+        if (buffer_count >= 5)
           fault("checkpoint buffer overflow");
         else begin
           checkpoint_buffer[buffer_count].tag = stage_tag[1];
           checkpoint_buffer[buffer_count].history = history;
+          checkpoint_buffer[buffer_count].taken = cycle;
+          checkpoint_buffer[buffer_count].on_ring = folds_on_ring;
           buffer_count++;
-          if (buffer_count == 4)
+          if (buffer_count == 5)
             count_buffer_full++;
         end
         checkpoint_written[stage_tag[1]] = 1'b1;
@@ -835,14 +959,26 @@ module bpu_model #(
 
       // Change the history at the end of the cycle. A redirect accepted in the cycle of an
       // earlier restore's insertion also holds the history, since its own restore replaces it.
+      history_change = "";
       if (redirect_taken_now) begin
         history_event = 1'b1;
       end else if (redirect_cycle == cycle - 3) begin
         insert_bit(redirect_taken);
         history_event = 1'b1;
+        history_change = "the bit of a restore";
       end else if (redirect_cycle == cycle - 2) begin
         history = restore_history;
         history_event = 1'b1;
+        history_change = "a restore";
+        if (restore_reset) begin
+          clear_ring();
+          folds_on_ring = 1'b1;
+          history_change = "a restore of the reset history";
+        end else if (!(restore_on_ring && ring_kept(restore_history.ptr, restore_taken))) begin
+          folds_on_ring = 1'b0;
+          count_restore_off_ring++;
+        end else
+          folds_on_ring = 1'b1;
       end
       if (!redirect_taken_now && history_event && (override || show_tage))
         fault("restore step meets a live block");
@@ -850,10 +986,18 @@ module bpu_model #(
         if (override && shown_tage_taken != shown_fast_taken) begin
           repair_newest();
           count_repairs++;
+          history_change = "a repair";
         end else if (show_tage) begin
           insert_bit(answer.fast_taken);
+          history_change = "an insertion";
         end
       end
+
+      // Check the folds against the ring. A redirect naming a freed tag restores the history of
+      // an abandoned path whose ring bits have since been overwritten, and the folds then stay
+      // off the ring until a restore brings back one that is on it.
+      if (history_change != "" && folds_on_ring)
+        check_folds(history_change);
 
       // Tagged answer registers, data held like the fast answer's
       tage_valid = show_tage;

@@ -380,10 +380,26 @@ module mannheim_bpu_tb;
   logic        measuring;
   longint      window_cycles;
   longint      window_lookups;
-  int          fewest_in_4;
-  logic [3:0]  recent_accepts;
-  int          recent_count;
   longint      slot_updates;
+
+  // Windows of four cycles from the first update of a stream
+  logic        windows_armed;
+  logic        windows_open;
+  logic        windows_strict;
+  string       windows_case;
+  logic [3:0]  window_accepts;
+  logic [3:0]  window_valids;
+  int          window_fill;
+  longint      windows_from;
+  longint      windows_counted;
+  int          case_fewest;
+  int          fewest_in_4;
+
+  // Update stream of a test
+  int          stream_period;
+  int          stream_left;
+  longint      stream_next;
+  longint      stream_offered;
 
   // Failure reporting
   task automatic bench_fail(string text);
@@ -706,6 +722,28 @@ module mannheim_bpu_tb;
     // Packet of a test
     if (offer_pending) begin
       drive_offer();
+      return;
+    end
+
+    // Stream of a test, each update naming the oldest answered block
+    if (stream_left > 0) begin
+      if (now == stream_next) begin
+        if (update_offered)
+          bench_fail("stream update due while the previous one is still offered");
+        else if (answered.size() == 0)
+          bench_fail("no answered block for the stream update");
+        else begin
+          tag = answered[0];
+          training_fields(tag);
+          block_pending[tag] = 1'b1;
+          update_block = tag;
+          update_offered = 1'b1;
+          upd_valid = 1'b1;
+          stream_offered = now;
+        end
+        stream_next = stream_next + 64'(stream_period);
+        stream_left--;
+      end
       return;
     end
 
@@ -1137,11 +1175,36 @@ module mannheim_bpu_tb;
       window_cycles++;
       if (request_taken)
         window_lookups++;
-      recent_accepts = {recent_accepts[2:0], request_taken};
-      recent_count++;
-      if (recent_count >= 4) begin
-        if ($countones(recent_accepts) < fewest_in_4)
-          fewest_in_4 = $countones(recent_accepts);
+    end
+
+    // Stream updates are taken in the cycle they are offered
+    if (now == stream_offered && !update_taken)
+      bench_fail("stream update not accepted in its cycle");
+
+    // Windows of four cycles from the first update on, counted when req_valid is high throughout
+    if (windows_armed && update_taken) begin
+      windows_armed = 1'b0;
+      windows_open = 1'b1;
+      windows_from = now;
+      window_fill = 0;
+      window_accepts = '0;
+      window_valids = '0;
+    end
+    if (windows_open) begin
+      window_accepts = {window_accepts[2:0], request_taken};
+      window_valids = {window_valids[2:0], req_valid};
+      window_fill++;
+      if (windows_strict && !req_valid)
+        bench_fail($sformatf("%s: req_valid low while lookups are counted", windows_case));
+      if (window_fill >= 4 && &window_valids) begin
+        windows_counted++;
+        if ($countones(window_accepts) < case_fewest)
+          case_fewest = $countones(window_accepts);
+        if ($countones(window_accepts) < fewest_in_4)
+          fewest_in_4 = $countones(window_accepts);
+        if (windows_strict && $countones(window_accepts) < 3)
+          bench_fail($sformatf("%s: %0d requests accepted in cycles %0d to %0d", windows_case,
+                               $countones(window_accepts), now - 3, now));
       end
     end
   endtask
@@ -1304,7 +1367,9 @@ module mannheim_bpu_tb;
     end
   endtask
 
-  // Workload: lookups every cycle, one update in each slot of 8 cycles
+  // Workload: lookups every cycle, one update in each slot of 8 cycles. The rate is measured
+  // after the warm-up, and the windows of four cycles from the stream's first update on, then
+  // over the streams of the window cases.
   task automatic test_workload();
     apply_reset(6);
     quiet_settings();
@@ -1316,17 +1381,21 @@ module mannheim_bpu_tb;
     update_slots = 1'b1;
     update_slot_phase = 0;
     backlog_limit = 6;
+    fewest_in_4 = 4;
+    windows_case = "workload stream";
+    windows_strict = 1'b0;
+    windows_armed = 1'b1;
     run_cycles(1000 - int'(now % 8));
     $display("workload: warm-up done at cycle %0d, measuring 8000 cycles", now);
     measuring = 1'b1;
-    fewest_in_4 = 4;
-    recent_count = 0;
-    recent_accepts = '0;
     for (int i = 0; i < 8; i++) begin
       run_cycles(1000);
       $display("workload: %0d cycles measured, %0d lookups", window_cycles, window_lookups);
     end
     measuring = 1'b0;
+    windows_open = 1'b0;
+    $display("workload: stream from cycle %0d, fewest %0d lookups in %0d windows of 4 cycles", windows_from,
+             fewest_in_4, windows_counted);
     run_cycles(16);
     if (window_cycles % 8 != 0 || window_cycles < 8000)
       bench_fail("workload window shorter than 8000 cycles or not a multiple of 8");
@@ -1334,12 +1403,272 @@ module mannheim_bpu_tb;
       bench_fail($sformatf("%0d updates accepted in %0d slots", slot_updates, window_cycles / 8));
     if (real'(window_lookups) / real'(window_cycles) < 0.75)
       bench_fail("lookup rate below 0.75");
-    if (fewest_in_4 < 3)
-      bench_fail("fewer than three lookups in four consecutive cycles");
     $display("workload: %0d updates, %0d blocks retired without an update, %0d squashed, %0d overrides",
              accepted_updates, retired_blocks, squashed_blocks, overrides_seen);
+    window_cases("workload");
+    if (fewest_in_4 < 3)
+      bench_fail("fewer than three lookups in four consecutive cycles");
     $display("FIGURE lookup_rate %0.4f", real'(window_lookups) / real'(window_cycles));
     $display("FIGURE fewest_lookups_in_4 %0d", fewest_in_4);
+  endtask
+
+  // One stream with a request offered every cycle. Period 0 is a single update. The stream
+  // starts in the first cycle whose number modulo 8 is the phase, after the engine and the
+  // checkpoint buffer have settled.
+  task automatic window_case(string label, string name, int period, int updates, int phase);
+    longint first;
+    while (update_offered || model.queue_count != 0 || model.job_count != 0)
+      cycle();
+    run_cycles(24);
+    first = now + 1 + longint'((phase - int'((now + 1) % 8) + 8) % 8);
+    windows_case = $sformatf("%s: %s", label, name);
+    windows_strict = 1'b1;
+    windows_counted = 0;
+    case_fewest = 4;
+    windows_armed = 1'b1;
+    stream_period = period;
+    stream_next = first;
+    stream_left = updates;
+    while (stream_left > 0)
+      cycle();
+    run_cycles(24);
+    windows_open = 1'b0;
+    if (windows_armed)
+      bench_fail($sformatf("%s: no stream update accepted", windows_case));
+    windows_armed = 1'b0;
+    $display("%s: %s from cycle %0d, fewest %0d requests in %0d windows of 4 cycles", label, name, first,
+             case_fewest, windows_counted);
+  endtask
+
+  // Window cases: a single update, a period-8 stream at each phase and longer periods, with
+  // overrides off so that no squash empties cycle 1
+  task automatic window_cases(string label);
+    int periods [4] = '{9, 10, 12, 16};
+    quiet_settings();
+    hold_valids = 1'b1;
+    req_percent = 100;
+    backlog_limit = 6;
+    send_packet(2'd1, 3'b010);
+    window_case(label, "single update", 0, 1, 0);
+    for (int phase = 0; phase < 8; phase++)
+      window_case(label, $sformatf("period 8 at phase %0d", phase), 8, 12, phase);
+    foreach (periods[i])
+      window_case(label, $sformatf("period %0d", periods[i]), periods[i], 8, 0);
+    send_packet(2'd1, 3'b011);
+    quiet_settings();
+  endtask
+
+  // Traffic on a short path of noisy and path-correlated branches
+  task automatic ring_traffic();
+    quiet_settings();
+    req_percent = 90;
+    noisy_program = 1'b1;
+    function_limit = 3;
+    flush_percent = 30;
+    flush_late_percent = 50;
+    update_percent = 60;
+    retire_percent = 20;
+    backlog_limit = 10;
+    redirect_permille = 20;
+  endtask
+
+  // Ring bits that the first insertion after a restore of the reset history takes out of each
+  // table's folds, at position 513 - L
+  function automatic int ring_bits_under_zero();
+    int lengths [TABLES] = '{8, 14, 25, 45, 81, 144, 256};
+    int ones;
+    ones = 0;
+    foreach (lengths[t])
+      if (model.ring[513 - lengths[t]])
+        ones++;
+    return ones;
+  endfunction
+
+  // Block looked up with the reset history followed by one restored bit
+  task automatic pin_reset_history(int spare, logic taken, output int block);
+    longint redirect_cycle;
+    longint taken_cycle;
+    wait_engine_idle();
+    direct_unwritten_redirect(spare, taken, redirect_cycle);
+    run_cycles(2);
+    block = pick_tag();
+    direct_request(random_addr(), block, taken_cycle);
+    if (taken_cycle != redirect_cycle + 3)
+      bench_fail("block not taken three cycles after the restore of the reset history");
+    tag_reserved[block] = 1'b1;
+  endtask
+
+  // Entries trained right after reset under the reset history and each restored bit, then
+  // normal traffic until the ring holds ones under position 0, then restores of the reset
+  // history that look the entries up. Tags 16 to 23 are kept from every lookup, so that a
+  // redirect naming one finds no checkpoint written since reset, and each restore names the
+  // next of them. The restore must clear the ring, or the first insertion takes ring bits out
+  // of folds that never held them and the lookups miss. Allocation is off during the traffic,
+  // so that the entries stay.
+  task automatic test_reset_history_ring();
+    int spare;
+    int pinned [2];
+    int tag;
+    int full_hits;
+    logic [41:0] addrs [2][3];
+    logic distinct;
+    longint redirect_cycle;
+    longint taken_cycle;
+    longint answered_start;
+    longint deadline;
+    int ring_ones;
+    apply_reset(4);
+    quiet_settings();
+    wait_reset_done();
+    spare = 16;
+    for (int k = 16; k < 24; k++)
+      tag_reserved[k] = 1'b1;
+
+    // Train three addresses in every table under each restored bit
+    direct_mode = 1'b1;
+    direct_config(3'b010);
+    for (int bit_value = 0; bit_value < 2; bit_value++) begin
+      pin_reset_history(spare, 1'(bit_value), pinned[bit_value]);
+      spare++;
+      for (int k = 0; k < 3; k++) begin
+        do begin
+          addrs[bit_value][k] = random_addr();
+          distinct = 1'b1;
+          for (int j = 0; j < 3 * bit_value + k; j++)
+            if (row_offset(addrs[j / 3][j % 3]) == row_offset(addrs[bit_value][k]))
+              distinct = 1'b0;
+        end while (!distinct);
+        for (int n = 0; n < TABLES; n++)
+          direct_train(addrs[bit_value][k], 16'(random32()), 1'b1, pinned[bit_value]);
+      end
+    end
+    direct_config(3'b001);
+    wait_engine_idle();
+    direct_mode = 1'b0;
+    while (answered.size() > 0)
+      retire(answered[0], 1'b0);
+    tag_reserved[pinned[0]] = 1'b0;
+    tag_reserved[pinned[1]] = 1'b0;
+    $display("reset_history_ring: entries trained by cycle %0d, %0d allocations", now,
+             model.count_allocations);
+
+    for (int round = 0; round < 2; round++) begin
+      // Fill the ring with lookups, updates, redirects and overrides
+      ring_traffic();
+      answered_start = answered_blocks;
+      deadline = now + 20000;
+      while (now < deadline && (answered_blocks - answered_start < 600 || ring_bits_under_zero() < 2))
+        run_cycles(100);
+      $display("reset_history_ring: round %0d, %0d blocks answered by cycle %0d, %0d redirects, %0d overrides, %0d of 7 ring bits under position 0 set",
+               round, answered_blocks - answered_start, now, accepted_redirects, overrides_seen, ring_bits_under_zero());
+      if (ring_bits_under_zero() < 2)
+        bench_fail("ring bits under position 0 not set by the traffic");
+
+      // Empty the pipeline and retire every block
+      quiet_settings();
+      backlog_limit = 64;
+      while (update_offered || redirect_offered)
+        cycle();
+      wait_engine_idle();
+      while (answered.size() > 0)
+        retire(answered[0], 1'b0);
+      ring_ones = $countones(model.ring);
+
+      // One lookup after each restore of the reset history
+      direct_mode = 1'b1;
+      full_hits = 0;
+      for (int k = 0; k < 3; k++) begin
+        wait_engine_idle();
+        direct_unwritten_redirect(spare, 1'(round), redirect_cycle);
+        spare++;
+        run_cycles(2);
+        tag = pick_tag();
+        direct_request(addrs[round][k], tag, taken_cycle);
+        if (taken_cycle != redirect_cycle + 3)
+          bench_fail("lookup not taken three cycles after the restore of the reset history");
+        wait_engine_idle();
+        if (block_meta[tag][23:21] == 3'(TABLES))
+          full_hits++;
+      end
+      direct_mode = 1'b0;
+      $display("reset_history_ring: round %0d, restores with bit %0d from a ring of %0d ones, %0d of 3 lookups hit every table",
+               round, round, ring_ones, full_hits);
+      if (full_hits < 3)
+        bench_fail("lookups after the restore of the reset history missed their entries");
+    end
+
+    $display("reset_history_ring: %0d restores of the reset history, %0d fold checks", model.count_restore_reset,
+             model.count_fold_checks);
+    for (int k = 16; k < 24; k++)
+      tag_reserved[k] = 1'b0;
+    quiet_settings();
+  endtask
+
+  // Back-to-back updates with a request offered every cycle. The burst starts a number of
+  // cycles after a single update, whose read leaves the checkpoint buffer one entry fuller.
+  task automatic test_update_burst();
+    string ready_trace;
+    string update_trace;
+    int low_run;
+    int longest;
+    int longest_case;
+    longint longest_from;
+    longint start;
+    apply_reset(4);
+    quiet_settings();
+    wait_reset_done();
+    hold_valids = 1'b1;
+    req_percent = 100;
+    backlog_limit = 8;
+    send_packet(2'd1, 3'b010);
+    longest = 0;
+    for (int lead = 0; lead <= 12; lead++) begin
+      while (update_offered || model.queue_count != 0 || model.job_count != 0)
+        cycle();
+      run_cycles(24);
+      if (lead > 0) begin
+        stream_period = 0;
+        stream_next = now + 1;
+        stream_left = 1;
+        run_cycles(lead);
+      end
+      update_percent = 100;
+      ready_trace = "";
+      update_trace = "";
+      low_run = 0;
+      start = -1;
+      for (int i = 0; i < 40; i++) begin
+        cycle();
+        if (start < 0 && upd_valid && upd_ready)
+          start = now;
+        if (start >= 0) begin
+          ready_trace = {ready_trace, req_ready ? "1" : "0"};
+          update_trace = {update_trace, upd_valid && upd_ready ? "u" : "."};
+          low_run = req_ready ? 0 : low_run + 1;
+          if (low_run > longest) begin
+            longest = low_run;
+            longest_case = lead;
+            longest_from = now - low_run + 1;
+          end
+        end
+      end
+      update_percent = 0;
+      $display("update_burst: lead %0d, burst from cycle %0d, req_ready %s", lead, start, ready_trace);
+      $display("update_burst: lead %0d, burst from cycle %0d, updates   %s", lead, start, update_trace);
+    end
+    send_packet(2'd1, 3'b011);
+    $display("update_burst: req_ready low for at most %0d cycles, from cycle %0d after a lead of %0d", longest,
+             longest_from, longest_case);
+    $display("FIGURE burst_ready_low %0d", longest);
+  endtask
+
+  task automatic test_lookup_windows();
+    apply_reset(4);
+    quiet_settings();
+    wait_reset_done();
+    fewest_in_4 = 4;
+    window_cases("lookup_windows");
+    $display("lookup_windows: fewest %0d requests in 4 cycles over every case", fewest_in_4);
   endtask
 
   task automatic test_random();
@@ -2462,9 +2791,8 @@ module mannheim_bpu_tb;
     dup_rounds++;
   endtask
 
-  // An update cannot read a tag while both checkpoints are buffered. Its block answers five
-  // cycles after the older checkpoint enters, and holding the port that long takes a sixth
-  // update, one more than the queue admits.
+  // Reads of a reused tag, by restores with both checkpoints buffered and by restores and
+  // updates once the older one has drained
   task automatic test_ckpt_dup_tag();
     apply_reset(4);
     quiet_settings();
@@ -2491,6 +2819,379 @@ module mannheim_bpu_tb;
       bench_fail("a read of a duplicate tag was not reached");
     if (dup_alias_hits < dup_rounds)
       bench_fail("aliases missed the trained entries");
+  endtask
+
+  // Update read of a tag with both checkpoints buffered. Cycle c is the older lookup's cycle 1.
+  // A training update read in c-3 leaves the buffer one entry fuller, which the ready bound
+  // keeps while lookups follow back to back, so one entry is still ahead of the older
+  // checkpoint after the port drains one in c. The flush in c frees the tag, it is fetched
+  // again in c+1, and four fillers hold the port in c+2 to c+5. The update of the newer block,
+  // accepted with its tagged answer in c+5, then reads in c+6 with both buffered.
+  task automatic dup_update_round();
+    int fillers [5];
+    int reads_before;
+    int head;
+    int second;
+    int reused;
+    int probe;
+    longint taken_cycle;
+    logic [41:0] reused_addr;
+    logic [CHECKPOINT_BITS-1:0] reused_history;
+    logic [15:0] taken;
+
+    // Answered blocks for the fillers, then an empty buffer
+    for (int f = 0; f < 5; f++) begin
+      fillers[f] = pick_tag();
+      direct_request(random_addr(), fillers[f], taken_cycle);
+    end
+    wait_engine_idle();
+    while (model.buffer_count != 0)
+      cycle();
+
+    // Lookups from c-5 on, the first filler in c-4
+    plan_lookup(random_addr(), pick_tag());
+    dup_cycle("first block");
+    plan_lookup(random_addr(), pick_tag());
+    plan_block_update(fillers[0], 16'(random32()), 16'(random32()), random32()[0]);
+    dup_cycle("second block and first filler");
+    head = pick_tag();
+    plan_lookup(random_addr(), head);
+    dup_cycle("head block");
+    second = pick_tag();
+    plan_lookup(random_addr(), second);
+    dup_cycle("block after the head");
+    reused = pick_tag();
+    plan_lookup(random_addr(), reused);
+    dup_cycle("first lookup of the tag");
+
+    // Flush the younger two in c
+    plan_flush = 1'b1;
+    plan_flush_tag = 6'(head);
+    dup_cycle("flush");
+    if (!(fast_valid && fast_tag == 6'(head)))
+      bench_fail("ckpt_dup_update: flush cycle without the head's fast answer");
+
+    // Fetch the tag again in c+1, fillers in c+1 to c+4
+    reused_addr = random_addr();
+    plan_lookup(reused_addr, reused);
+    plan_block_update(fillers[1], 16'(random32()), 16'(random32()), random32()[0]);
+    dup_cycle("second lookup of the tag");
+    if (model.buffered_entries(6'(reused)) != 1)
+      bench_fail("ckpt_dup_update: older checkpoint of the tag not buffered");
+    plan_block_update(fillers[2], 16'(random32()), 16'(random32()), random32()[0]);
+    dup_cycle("third filler");
+    reused_history = model_history_row();
+    plan_block_update(fillers[3], 16'(random32()), 16'(random32()), random32()[0]);
+    dup_cycle("fourth filler");
+    plan_block_update(fillers[4], 16'(random32()), 16'(random32()), random32()[0]);
+    dup_cycle("fifth filler");
+
+    // Update of the tag with its tagged answer in c+5, read in c+6
+    taken = 16'(random32()) | 16'h0001;
+    reads_before = model.count_update_both;
+    plan_block_update(reused, 16'hffff, taken, 1'b1);
+    dup_cycle("update of the tag");
+    if (!(tage_valid && tage_tag == 6'(reused)))
+      bench_fail("ckpt_dup_update: update planned without the tag's tagged answer");
+
+    // The model reads at the edge that ends c+6
+    run_cycles(2);
+    if (model.count_update_both != reads_before + 1)
+      bench_fail("ckpt_dup_update: update read without both checkpoints buffered");
+    wait_engine_idle();
+
+    // Look up the trained fast row and table 1 entry under the current history
+    probe = pick_tag();
+    direct_request(dup_alias(reused_addr, reused_history), probe, taken_cycle);
+    wait_engine_idle();
+    if (block_meta[probe][8:6] != 3'd0)
+      dup_alias_hits++;
+    while (answered.size() > 0)
+      retire(answered[0], 1'b0);
+    dup_rounds++;
+  endtask
+
+  task automatic test_ckpt_dup_update();
+    apply_reset(4);
+    quiet_settings();
+    wait_reset_done();
+    dup_rounds = 0;
+    dup_alias_hits = 0;
+    directed_start(1'b0);
+    for (int round = 0; round < 40; round++) begin
+      dup_update_round();
+      if (round % 10 == 9)
+        $display("ckpt_dup_update: round %0d at cycle %0d, %0d update reads with both checkpoints buffered",
+                 round + 1, now, model.count_update_both);
+    end
+    directed_end();
+    $display("ckpt_dup_update: %0d of %0d aliases met the trained table 1 entry", dup_alias_hits, dup_rounds);
+    if (model.count_update_both < dup_rounds)
+      bench_fail("too few update reads with both checkpoints of the tag buffered");
+    if (dup_alias_hits < dup_rounds)
+      bench_fail("aliases missed the trained entries");
+  endtask
+
+  // Deep reads of the checkpoint write buffer. Cycle x is the acceptance of the block whose
+  // checkpoint is read. Lookups run from x-9 to x. A training update of a tag not enqueued since
+  // reset, as one left over from before the reset, is accepted in x-7 and dropped, but its read
+  // holds the port in x-6, so the buffer stays one entry fuller while the lookups go on. Training
+  // fillers accepted from x-2 hold the port from x-1. With five of them the block is at position 3
+  // when a restore reads it in x+5, and with four it is at position 2 for a restore, an update or
+  // both. Position 4 is out of reach, since it needs six port reads in a row ahead of the read,
+  // and neither the update queue nor the redirect spacing allows that many.
+  localparam int DEEP_VARIANTS = 3;
+  localparam int DEEP_ROUNDS = 11;
+
+  int          deep_spare [2];
+  int          deep_offset [DEEP_VARIANTS];     // head advance from a round's start to its read
+  int          deep_restore_start [5][5];
+  int          deep_update_start [5][5];
+  longint      deep_probes;
+  longint      deep_probe_hits;
+  longint      deep_probe_skipped;
+  longint      deep_aliases;
+  longint      deep_alias_hits;
+
+  task automatic deep_cycle(string label);
+    logic request;
+    logic update;
+    logic redirect;
+    request = plan_request;
+    update = plan_update;
+    redirect = plan_redirect;
+    cycle();
+    if (request && !(req_valid && req_ready))
+      bench_fail($sformatf("ckpt_deep_read: %s, request not taken", label));
+    if (update && !(upd_valid && upd_ready))
+      bench_fail($sformatf("ckpt_deep_read: %s, update not taken", label));
+    if (redirect && !(redir_valid && redir_ready))
+      bench_fail($sformatf("ckpt_deep_read: %s, redirect not taken", label));
+  endtask
+
+  // Look up a valid table 1 entry under the current history. A wrong restore moves the index and
+  // tag folds, and the lookup then misses the entry.
+  task automatic deep_restore_probe();
+    int start;
+    int row;
+    int way;
+    int probe;
+    longint taken_cycle;
+    logic [127:0] pair;
+    logic [11:0] entry_tag;
+    logic [41:0] addr;
+    way = -1;
+    start = below(256);
+    for (int k = 0; k < 256 && way < 0; k++) begin
+      row = (start + k) % 256;
+      pair = model.tagged_table[0][row];
+      for (int w = 0; w < 2 && way < 0; w++)
+        if (pair[64 * w + 62])
+          way = w;
+    end
+    if (way < 0) begin
+      deep_probe_skipped++;
+      return;
+    end
+    entry_tag = pair[64 * way +: 12];
+
+    // Undo the folds in the index and tag hashes
+    addr = random_addr();
+    addr[16:9] = 8'(row) ^ addr[8:1] ^ model.history.index[0];
+    addr[32:21] = entry_tag ^ addr[20:9] ^ model.history.tag1[0] ^ {model.history.tag2[0], 1'b0};
+    probe = pick_tag();
+    direct_request(addr, probe, taken_cycle);
+    wait_engine_idle();
+    deep_probes++;
+    if (block_meta[probe][8:6] != 3'd0)
+      deep_probe_hits++;
+  endtask
+
+  // One read. Variant 0 restores at position 3, variant 1 updates at position 2 and variant 2
+  // does both in one cycle at position 2, the update read following the restore's.
+  task automatic deep_round(int variant, int target_head);
+    int fillers [5];
+    int filler_count;
+    int pad;
+    int head_start;
+    int head_read;
+    int position;
+    int expected;
+    int block;
+    int probe;
+    longint round_cycle;
+    longint taken_cycle;
+    logic [41:0] block_address;
+    logic [CHECKPOINT_BITS-1:0] block_history;
+    logic [15:0] taken;
+
+    // Step the head with single lookups
+    head_start = model.buffer_head;
+    pad = ((target_head - head_start - deep_offset[variant]) % 5 + 10) % 5;
+    for (int k = 0; k < pad; k++)
+      direct_request(random_addr(), pick_tag(), taken_cycle);
+    wait_engine_idle();
+    while (answered.size() > 0)
+      retire(answered[0], 1'b0);
+
+    // Answered blocks for the fillers, then an empty buffer
+    filler_count = variant == 0 ? 5 : 4;
+    for (int f = 0; f < filler_count; f++) begin
+      fillers[f] = pick_tag();
+      direct_request(random_addr(), fillers[f], taken_cycle);
+    end
+    wait_engine_idle();
+    while (model.buffer_count != 0)
+      cycle();
+    round_cycle = model.cycle;
+
+    // Lookups in x-9 to x, the dropped update in x-7, fillers from x-2
+    block = -1;
+    for (int step = -9; step <= 4; step++) begin
+      if (step <= 0) begin
+        plan_lookup(random_addr(), pick_tag());
+        if (step == 0) begin
+          block = int'(plan_request_tag);
+          block_address = plan_request_addr;
+        end
+      end
+      if (step == -7) begin
+        plan_update = 1'b1;
+        plan_update_op = 2'd0;
+        plan_update_addr = random_addr();
+        plan_update_branches = 16'(random32());
+        plan_update_taken = 16'(random32());
+        plan_update_mispred = random32()[0];
+        plan_update_slot = 4'(random32());
+        plan_update_tag = 6'(deep_spare[round_cycle % 2]);
+        plan_update_block = -1;
+      end
+      if (step >= -2 && step < filler_count - 2)
+        plan_block_update(fillers[step + 2], 16'(random32()), 16'(random32()), random32()[0]);
+
+      // Read the block with its tagged answer in x+4
+      if (step == 4) begin
+        taken = 16'(random32()) | 16'h0001;
+        if (variant != 1) begin
+          plan_redirect = 1'b1;
+          plan_redirect_tag = 6'(block);
+          plan_redirect_taken = random32()[0];
+        end
+        if (variant != 0)
+          plan_block_update(block, 16'hffff, taken, 1'b1);
+      end
+      deep_cycle($sformatf("variant %0d, step %0d", variant, step));
+      if (step == 1)
+        block_history = model_history_row();
+      if (step == 4 && !(tage_valid && tage_tag == 6'(block)))
+        bench_fail("ckpt_deep_read: read planned without the block's tagged answer");
+    end
+
+    // Check the position and head of the read once the model has made it
+    run_cycles(3);
+    expected = variant == 0 ? 3 : 2;
+    if (variant != 1) begin
+      position = model.last_restore_position;
+      head_read = model.last_restore_head;
+      if (model.last_restore_cycle < round_cycle || position != expected)
+        bench_fail($sformatf("ckpt_deep_read: restore at position %0d, expected %0d", position, expected));
+    end
+    if (variant != 0) begin
+      position = model.last_update_position;
+      head_read = model.last_update_head;
+      if (model.last_update_cycle < round_cycle || position != expected)
+        bench_fail($sformatf("ckpt_deep_read: update read at position %0d, expected %0d", position,
+                             expected));
+    end
+    deep_offset[variant] = ((head_read - head_start - pad) % 5 + 10) % 5;
+    wait_engine_idle();
+
+    // Probe the restored history, then the entries that the update trained
+    if (variant != 1)
+      deep_restore_probe();
+    if (variant != 0) begin
+      probe = pick_tag();
+      direct_request(dup_alias(block_address, block_history), probe, taken_cycle);
+      wait_engine_idle();
+      deep_aliases++;
+      if (block_meta[probe][8:6] != 3'd0)
+        deep_alias_hits++;
+    end
+    while (answered.size() > 0)
+      retire(answered[0], 1'b0);
+  endtask
+
+  // Reads of this test at one position and head slot
+  function automatic int deep_count(logic restore, int position, int slot);
+    if (restore)
+      return model.count_restore_depth[position][slot] - deep_restore_start[position][slot];
+    return model.count_update_depth[position][slot] - deep_update_start[position][slot];
+  endfunction
+
+  task automatic deep_report(logic restore, int position);
+    string kind;
+    string line;
+    kind = restore ? "restores" : "update reads";
+    line = "";
+    for (int slot = 0; slot < 5; slot++)
+      line = {line, $sformatf(" %0d", deep_count(restore, position, slot))};
+    $display("ckpt_deep_read: %s at position %0d, head slots 0 to 4:%s", kind, position, line);
+  endtask
+
+  task automatic test_ckpt_deep_read();
+    int reached;
+    apply_reset(4);
+    quiet_settings();
+    wait_reset_done();
+
+    // Keep two tags from every lookup, so that updates naming them are dropped
+    for (int k = 0; k < 2; k++) begin
+      deep_spare[k] = 40 + k;
+      tag_reserved[40 + k] = 1'b1;
+    end
+    for (int position = 0; position < 5; position++)
+      for (int slot = 0; slot < 5; slot++) begin
+        deep_restore_start[position][slot] = model.count_restore_depth[position][slot];
+        deep_update_start[position][slot] = model.count_update_depth[position][slot];
+      end
+    for (int variant = 0; variant < DEEP_VARIANTS; variant++)
+      deep_offset[variant] = 0;
+    deep_probes = 0;
+    deep_probe_hits = 0;
+    deep_probe_skipped = 0;
+    deep_aliases = 0;
+    deep_alias_hits = 0;
+
+    directed_start(1'b0);
+    for (int variant = 0; variant < DEEP_VARIANTS; variant++) begin
+      $display("ckpt_deep_read: variant %0d from cycle %0d", variant, now);
+      for (int round = 0; round < DEEP_ROUNDS; round++)
+        deep_round(variant, round % 5);
+    end
+    directed_end();
+    tag_reserved[deep_spare[0]] = 1'b0;
+    tag_reserved[deep_spare[1]] = 1'b0;
+
+    // Counts by position and head slot
+    for (int position = 0; position < 5; position++)
+      deep_report(1'b1, position);
+    for (int position = 0; position < 5; position++)
+      deep_report(1'b0, position);
+    $display("ckpt_deep_read: %0d of %0d restore probes met a table 1 entry, %0d found none to probe",
+             deep_probe_hits, deep_probes, deep_probe_skipped);
+    $display("ckpt_deep_read: %0d of %0d aliases met the trained table 1 entry", deep_alias_hits, deep_aliases);
+
+    // Every head slot at positions 3 and 2
+    reached = 0;
+    for (int slot = 0; slot < 5; slot++)
+      reached += int'(deep_count(1'b1, 3, slot) > 0) + int'(deep_count(1'b1, 2, slot) > 0) +
+                 int'(deep_count(1'b0, 2, slot) > 0);
+    if (reached < 15)
+      bench_fail($sformatf("ckpt_deep_read: %0d of 15 position and head pairs reached", reached));
+    if (deep_probe_hits < deep_probes || deep_probe_skipped > 0)
+      bench_fail("ckpt_deep_read: restore probes missed their entries");
+    if (deep_alias_hits < deep_aliases)
+      bench_fail("ckpt_deep_read: aliases missed the trained entries");
   endtask
 
   // Register and queue as the logic reset leaves them
@@ -2812,6 +3513,7 @@ module mannheim_bpu_tb;
     longint quiet_tagged_start;
     longint held;
     longint tagged_overrides;
+    longint deadline;
     tracked_start();
     override_traffic();
     run_cycles(1500);
@@ -2823,9 +3525,16 @@ module mannheim_bpu_tb;
       tagged_overrides = redirected_tagged;
       offer_packet(2'd1, settings[i]);
 
-      // Tagged providers on the short path, then mostly the base table on the whole program
+      // Tagged providers on the short path, then mostly the base table on the whole program.
+      // The short path is kept until ten tagged answers disagree, since their number varies
+      // widely with the traffic.
       function_limit = 3;
       run_cycles(600);
+      deadline = now + 2400;
+      while (now < deadline &&
+             ((!settings[i][0] && quiet_tagged - quiet_tagged_start < 10) ||
+              (settings[i][0] && settings[i][2] && redirected_tagged - tagged_overrides < 10)))
+        cycle();
       function_limit = FUNCTIONS;
       run_cycles(600);
       $display("base_disable_override_off: setting %b to cycle %0d, quiet base %0d, quiet tagged %0d, held base %0d, tagged overrides %0d",
@@ -2896,6 +3605,8 @@ module mannheim_bpu_tb;
              model.count_allocations, model.count_alloc_failures);
     $display("summary: model %0d dropped updates, %0d clears, %0d configs", model.count_dropped,
              model.count_clears, model.count_configs);
+    $display("summary: model %0d fold checks, %0d restores of abandoned paths with the folds off the ring",
+             model.count_fold_checks, model.count_restore_off_ring);
     if (fast_latency_max > 0)
       $display("FIGURE fast_latency %0d", fast_latency_max);
     if (tage_latency_max > 0)
@@ -2934,6 +3645,11 @@ module mannheim_bpu_tb;
       "reset_random": test_reset_random();
       "training": test_training();
       "ckpt_dup_tag": test_ckpt_dup_tag();
+      "ckpt_dup_update": test_ckpt_dup_update();
+      "ckpt_deep_read": test_ckpt_deep_read();
+      "lookup_windows": test_lookup_windows();
+      "update_burst": test_update_burst();
+      "reset_history_ring": test_reset_history_ring();
       "base_disable": test_base_disable();
       "base_disable_boundary": test_base_disable_boundary();
       "base_disable_override_off": test_base_disable_override_off();
@@ -3063,10 +3779,22 @@ module mannheim_bpu_tb;
     measuring = 1'b0;
     window_cycles = 0;
     window_lookups = 0;
-    fewest_in_4 = 4;
-    recent_accepts = '0;
-    recent_count = 0;
     slot_updates = 0;
+    windows_armed = 1'b0;
+    windows_open = 1'b0;
+    windows_strict = 1'b0;
+    windows_case = "";
+    window_accepts = '0;
+    window_valids = '0;
+    window_fill = 0;
+    windows_from = -1;
+    windows_counted = 0;
+    case_fewest = 4;
+    fewest_in_4 = 4;
+    stream_period = 0;
+    stream_left = 0;
+    stream_next = -1;
+    stream_offered = -1;
     track_setting = 1'b0;
     restart_tracking();
     probe_position = 0;
