@@ -79,6 +79,8 @@ set site_name asap7sc7p5t
 set core_utilization 0.52
 set core_aspect 0.5
 set core_margin 2.16
+# The outline was sized at RTL freeze from the cells at the starting utilization and is kept since.
+set core_rows 469
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo 2.0

@@ -5,7 +5,7 @@ read_stage ""
 # Swap every flop for its scan twin
 source flow/scan_replace.tcl
 
-# Size the core from the cells and macros at the starting utilization
+# Measure the cells and macros against the frozen core
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -20,8 +20,7 @@ foreach inst [$block getInsts] {
     }
 }
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area * $core_aspect) / $row_height) * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {$core_height / $core_aspect}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
