@@ -78,6 +78,9 @@ module bpu_history
   history_t repaired;
 
   logic [BUFFER_INDEX_WIDTH-1:0] buffer_head;
+  logic [BUFFER_DEPTH-1:0] head_select;
+  logic [FETCH_TAG_WIDTH-1:0] head_tag;
+  history_t head_data;
   logic [BUFFER_INDEX_WIDTH-1:0] buffer_tail;
   logic [BUFFER_DEPTH-1:0][FETCH_TAG_WIDTH-1:0] buffer_tag;
   history_t [BUFFER_DEPTH-1:0] buffer_data;
@@ -255,6 +258,26 @@ module bpu_history
     end
   end
 
+  // One-hot copy of the head for the write port
+  // The binary head fanned out to every bit of the write data through a long buffer chain, which left
+  // the checkpoint macro's data pins short of setup.
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      head_select <= BUFFER_DEPTH'(1);
+    end else if (buffer_write) begin
+      head_select <= {head_select[BUFFER_DEPTH-2:0], head_select[BUFFER_DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    head_tag = '0;
+    head_data = '0;
+    for (int slot = 0; slot < BUFFER_DEPTH; slot++) begin
+      head_tag |= buffer_tag[slot] & {FETCH_TAG_WIDTH{head_select[slot]}};
+      head_data |= buffer_data[slot] & {HISTORY_WIDTH{head_select[slot]}};
+    end
+  end
+
   // Tags enqueued since reset
   always_ff @(posedge clk) begin
     if (logic_reset) begin
@@ -271,8 +294,8 @@ module bpu_history
   assign read_tag = redirect_read ? redirect_tag : update_read_tag;
 
   assign memory_enable = port_read || buffer_write;
-  assign memory_address = port_read ? read_tag : buffer_tag[buffer_head];
-  assign memory_write_data = {{(CHECKPOINT_ROW_WIDTH - HISTORY_WIDTH){1'b0}}, buffer_data[buffer_head]};
+  assign memory_address = port_read ? read_tag : head_tag;
+  assign memory_write_data = {{(CHECKPOINT_ROW_WIDTH - HISTORY_WIDTH){1'b0}}, head_data};
 
   bpu_sram_64x256 u_checkpoint (
     .clk          (clk),
