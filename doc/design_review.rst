@@ -47,9 +47,16 @@ Ordinary operation
        update hold only two lookups.
      - medium
      - The write cycle is four cycles after the read, so the stolen cycles
-       fall four apart under the stated load.
-     - bench run ``test=workload``: ``FIGURE fewest_lookups_in_4`` held to 3
-       by a goal
+       fall four apart under the stated load. The checkpoint write buffer
+       holds five entries and ``req_ready`` admits four, so the update's
+       checkpoint read, which holds back one buffered write, costs no
+       lookup.
+     - bench runs ``test=workload`` and
+       ``test=flush_reuse,lookup_windows +seed=3``: every window of 4 cycles
+       from the first update on, for a single update, a period-8 stream at
+       each of the 8 phases and periods 9, 10, 12 and 16, fails the test
+       below 3, and ``FIGURE fewest_lookups_in_4`` over all of them is held
+       to 3 by a goal
    * - O4
      - Resetting the history to an overridden block's lookup history dropped
        the correct bits of the two blocks before it, and needed a checkpoint
@@ -88,9 +95,14 @@ Limits, errors and mode changes
      - high
      - ``redir_ready`` is low during reset and the sweep, and a vector of
        tags written since reset drops updates naming other tags and restores
-       the reset history for redirects naming them.
-     - bench run ``test=reset_mid``: reset alone in mid-traffic, then
-       redirects and updates naming pre-reset tags
+       the reset history for redirects naming them. That restore also
+       clears the history ring, so the folds stay those of the ring.
+     - bench runs ``test=reset_mid``: reset alone in mid-traffic, then
+       redirects and updates naming pre-reset tags, and
+       ``test=redirect,reset_history_ring +seed=5``: restores of the reset
+       history after more than 256 insertions, followed by lookups whose
+       tagged answers are compared with the model, which checks every fold
+       against its ring
    * - E3
      - A back-end redirect arrives while an older block is being overridden,
        and the override's repair overwrites the restored history.

@@ -149,8 +149,10 @@ port register and its two stages, so that the tester controls reset.
 Test
 ----
 
-Every flip-flop is a scan flip-flop in one of 8 chains of 542 flops, from
-``scan_in[k]`` to ``scan_out[k]``. In scan shift mode (``test_mode`` and
+Every flip-flop is a scan flip-flop in one of 8 chains, from ``scan_in[k]``
+to ``scan_out[k]``. Release 1.2 has 4,337 flops, in seven chains of 542 and
+one of 543 (chain 2, which holds the ECO's flop), and release 1.1 has eight
+chains of 542. In scan shift mode (``test_mode`` and
 ``scan_en`` high) the period is 10,000 ps (100 MHz), and the shift
 constraints give every port 4,000 ps from the mean clock arrival. The kit's
 scan flop has only an inverted output, so data is inverted at each stage. The

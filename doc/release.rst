@@ -24,19 +24,15 @@ Steps
 
      make signoff NUM_THREADS=8
 
-   This builds the release 1.1 database and, on it, the ECO of release 1.2,
-   and runs both sign-off configurations (``signoff/mannheim_bpu.toml`` and
-   ``signoff/mannheim_bpu_eco.toml``) and both sets of own checks. Both runs
+   This builds the database from the sources, runs the sign-off
+   configuration ``signoff/mannheim_bpu.toml`` and the own checks. The run
    must end in ``SIGNOFF PASS`` with every own check passed, and make must
    exit with 0.
-#. Run the release bars and the planted faults of the released
-   configuration on the same build folder. From release 1.2 on that is the
-   ECO's::
+#. Run the release bars and the planted faults on the same build folder::
 
-     signoff run signoff/mannheim_bpu_eco.toml --release -j 8
+     signoff run signoff/mannheim_bpu.toml --release -j 8
 
-#. Collect the hand-off folder, which from release 1.2 on holds the views
-   of the ECO database (``make handoff-1.1`` collects those of release 1.1)::
+#. Collect the hand-off folder::
 
      make handoff
 
@@ -44,10 +40,8 @@ Steps
    and give the database digest.
 #. Compare the build with the previous release: the sha256 of
    ``build/flow/6_final.odb`` and ``build/flow/6_final.v``, and of the GDS
-   without its time stamps (``scripts/gds_digest.py build/flow/6_final.gds``),
-   and the same for ``build/eco/flow/7_eco.odb``, ``7_eco.v`` and
-   ``7_eco.gds``. Where a digest differs, the record says what differs and
-   why.
+   without its time stamps (``scripts/gds_digest.py build/flow/6_final.gds``).
+   Where a digest differs, the record says what differs and why.
 #. Record the runs in ``runs/release-<version>.rst`` in a following commit,
    and name the release commit in the README, with the previous release and
    its caveats.

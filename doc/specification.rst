@@ -382,7 +382,12 @@ drains no buffered write and the checkpoint write buffer gains an entry. With
 one lookup a cycle the buffer then stays one entry fuller until a cycle
 without a lookup in cycle 1, such as the one after R - 1. The buffer holds
 five entries and the rule for ``req_ready`` admits four, so a single read
-costs no lookup. With ``req_valid`` held high, at most one update every
+costs no lookup. At the start of a burst the checkpoint reads of the queued
+updates hold the port in consecutive cycles and the buffer fills. With
+``req_valid`` held high and updates offered back to back, ``req_ready``
+then stayed low for at most 6 consecutive cycles in the bench run
+``test=random,update_burst +seed=2``, through four reads and the first two
+decisions' stolen cycles. With ``req_valid`` held high, at most one update every
 eight cycles and no redirect or clear, every four consecutive cycles hold at
 least three accepted requests, from the first update of a stream on.
 

@@ -200,3 +200,23 @@ the core area. A dash means the stage was not reached.
      - 0
      - 32,070
      - :doc:`release-1.2`
+   * - route-n7-8
+     - 7
+     - trunk route, stopped after its mend rounds
+     - 19.5 (global route)
+     - 0
+     - 4.5 (global route)
+     - 0
+     - \-
+     - 32,344
+     - :doc:`route-n7-8`
+   * - route-n7-9
+     - 7
+     - GDS, sign-off (fails on slack and die area)
+     - -9.7
+     - -44.2
+     - -3.1
+     - 0
+     - 0
+     - 32,344
+     - :doc:`route-n7-9`
