@@ -15,6 +15,12 @@ integration-figures`` reads them from the final database (or the one named by
 read, and ``make integration-figures-case`` shows it doing so on a missing
 database and on a database whose ``clk`` port was renamed.
 
+These notes describe releases 1.1 and 1.2, the released blocks. The
+sources of release 1.3 keep the outline, pins, pin order, macro places and
+power grid, but add a fifth checkpoint buffer entry, so the cells, the
+flops (4,584 in 8 chains of 573) and the clock tree change. Its figures
+will replace these once it is signed off.
+
 Release 1.2
 -----------
 
@@ -27,11 +33,11 @@ grid, reserved tracks and clock trunk are those of release 1.1. Twelve
 spare cells now carry the field's logic, and 146 signal nets were routed
 again on M2 to M7 (``runs/eco-1.rst``). The pins, outline, pin order, LEF
 and the power figures below are unchanged, and the views that ``make
-handoff`` collects are those of the ECO database
+handoff`` collects at commit ``f1afd26`` are those of the ECO database
 (``build/eco/flow/7_eco.odb``). Its sign-off figures differ from those below
 only slightly: setup +23.4 ps at SS, hold +5.1 ps at FF, a skew of 64.3 ps
 and a latency of 304.4 ps. The used spares are named in the spare list
-that ``make eco-spares`` writes, and 248 free spares remain.
+that ``make eco-spares`` writes at that commit, and 248 free spares remain.
 
 Outline
 -------

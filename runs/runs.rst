@@ -220,3 +220,13 @@ the core area. A dash means the stage was not reached.
      - 0
      - 32,344
      - :doc:`route-n7-9`
+   * - route-n7-10
+     - 7
+     - clock trunk routed, detailed routing not finished
+     - 19.4 (global route)
+     - 0
+     - 5.0 (global route)
+     - 0
+     - \-
+     - 32,070
+     - :doc:`route-n7-10`
