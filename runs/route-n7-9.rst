@@ -66,7 +66,12 @@ macro's ``wd_in`` pins. The binary head selects each of the 234 bits of the
 five-way write data multiplexer, and repair hung its loads on a chain of
 ten buffers (``fanout4897`` to ``fanout4286``), 740 ps from the register's
 output to the last one. The hold misses are the input ``upd_addr[8]`` to
-the update queue's ``address[8]`` registers. The flow's own figures after
+the update queue's ``address[8]`` registers. At FF the input's budget
+counts from the budget reference's clock (189.1 ps, a checkpoint buffer
+flop), while the queue entry's register is clocked at 222.0 ps through its
+accept gate. The path through the input buffer ``input4009`` takes
+40.0 ps, against the 43.0 ps that the later clock, the uncertainty and the
+hold time ask for. The flow's own figures after
 the repair were -11.1 ps of setup and -0.7 ps of hold at FF, so the repair
 saw both and did not clear them.
 
