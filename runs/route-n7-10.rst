@@ -39,7 +39,15 @@ and two mend rounds cleared them::
 Routes
 ------
 
-The first detailed route of the other nets was running when the work of
-this commit was committed, and the repair, the second route, the views and
-the sign-off had not run. The stages up to ``5_2_clock_trunk`` are saved,
-so the build goes on from there.
+The first detailed route of the other nets took 58 minutes and ended at 8
+violations. The buffer head's path to the checkpoint macro no longer leads
+the setup report::
+
+  report: 5_route setup WNS 7.3 ps, TNS 0.0 ps (slow); hold WNS -8.6 ps (fast), -5.2 ps (slow)
+  report:   u_history/history[0]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L) u_history/table_fold[141]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)    7.3
+  route: 46 cells added, resized or moved, 32236 nets unrouted, 248 clock trunk nets kept
+
+In ``route-n7-9`` the same report read 0.1 ps of setup and 1.7 ps of hold.
+The second route was running when the work of this commit was committed,
+and the views and the sign-off had not run. The stages up to
+``5_4_repaired`` are saved, so the build goes on from there.

@@ -222,10 +222,10 @@ the core area. A dash means the stage was not reached.
      - :doc:`route-n7-9`
    * - route-n7-10
      - 7
-     - clock trunk routed, detailed routing not finished
-     - 19.4 (global route)
+     - first detailed route, repair
+     - 7.3 (first route)
      - 0
-     - 5.0 (global route)
+     - -8.6 (first route)
      - 0
      - \-
      - 32,070
