@@ -12,15 +12,17 @@ export NUM_THREADS
 
 # Flow settings, each 0 or 1 and on by default: spare cell clusters at placement, early SRAM clocks at
 # the clock tree, padding around the clock trunk's cells from the clock tree on, staggered trunk cells at
-# the clock tree, decaps at global routing. Each enters the input hash of the stages that it changes.
-# With all five at 0 the stages up to global routing run the commands of release 1.0.1.
+# the clock tree, decaps at global routing, hold buffers of the timing ECO after the second route. Each
+# enters the input hash of the stages that it changes. With the first five at 0 the stages up to global
+# routing run the commands of release 1.0.1.
 SPARE_CELLS ?= 1
 EARLY_SRAM_CLOCKS ?= 1
 TRUNK_PADDING ?= 1
 TRUNK_STAGGER ?= 1
 DECAP_CELLS ?= 1
-export SPARE_CELLS EARLY_SRAM_CLOCKS TRUNK_PADDING TRUNK_STAGGER DECAP_CELLS
-$(foreach setting,SPARE_CELLS EARLY_SRAM_CLOCKS TRUNK_PADDING TRUNK_STAGGER DECAP_CELLS,\
+TIMING_ECO ?= 1
+export SPARE_CELLS EARLY_SRAM_CLOCKS TRUNK_PADDING TRUNK_STAGGER DECAP_CELLS TIMING_ECO
+$(foreach setting,SPARE_CELLS EARLY_SRAM_CLOCKS TRUNK_PADDING TRUNK_STAGGER DECAP_CELLS TIMING_ECO,\
 	$(if $(filter-out 0 1,$($(setting)))$(filter-out 1,$(words $($(setting)))),$(error $(setting) must be 0 or 1, not '$($(setting))')))
 
 # Yosys's abc hangs with a long temporary path.
@@ -148,10 +150,50 @@ $(FLOW)/5_route_repair.odb: $(STAMPS)/repair.hash
 		| tee $(LOGS)/5_route_repair.log | grep -E "^(route|tracks|flow):"
 	REPORT_STAGE=5_route_repair $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/5_route_repair_report.log | grep -E "^report:"
 
-# The signal nets at the second route's violations routed again, or the routed database unchanged
-MEND_INPUTS := $(FLOW)/5_route_repair.odb $(FLOW)/reports/5_route_repair_drc.rpt $(COMMON) flow/tracks.tcl \
+# Timing ECO on the routed database: each corner timed in a session of its own with the constraints as
+# written, as the sign-off times it, and each hold miss buffered and routed again with the trunk held
+# TIMING_ECO=0 lists the misses and keeps the routed database unchanged. After an edit and its route, the
+# last step times the result.
+ECO_INPUTS := $(FLOW)/5_route_repair.odb $(FLOW)/reports/5_route_repair_drc.rpt $(COMMON) flow/tracks.tcl \
+	flow/clock_trunk.tcl flow/liberty.tcl flow/timing_eco.tcl flow/detail_route.tcl constraints/func.sdc
+ECO_CORNERS := SS TT FF
+define eco_time
+	@status=0; pids=""; \
+	for corner in $(ECO_CORNERS); do \
+		ECO_STEP=time ECO_INPUT=$(1) ECO_CORNER=$$corner $(OPENROAD) flow/timing_eco.tcl \
+			> $(LOGS)/$(1)_eco_time_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(ECO_CORNERS); do grep -hE "^(eco|Error)" $(LOGS)/$(1)_eco_time_$$corner.log | grep -v wrote; done; \
+	exit $$status
+endef
+$(STAMPS)/eco.hash: $(FLOW)/5_route_repair.odb FORCE
+	$(call stamp,$(ECO_INPUTS),TIMING_ECO TRUNK_PADDING)
+$(FLOW)/5_route_eco.odb: $(STAMPS)/eco.hash
+	rm -f $@ $(FLOW)/5_5_eco_edit.odb
+	ECO_STEP=extract ECO_INPUT=5_route_repair $(OPENROAD) flow/timing_eco.tcl 2>&1 \
+		| tee $(LOGS)/5_5_eco_extract.log | grep -E "^(eco|flow):"
+	$(call eco_time,5_route_repair)
+	ECO_STEP=edit ECO_INPUT=5_route_repair $(OPENROAD) flow/timing_eco.tcl 2>&1 \
+		| tee $(LOGS)/5_5_eco_edit.log | grep -E "^(eco|flow):" | grep -v "^eco: setup at"
+	@if [ -f $@ ]; then exit 0; fi; \
+	set -x; \
+	ROUTE_INPUT=5_5_eco_edit ROUTE_OUTPUT=5_route_eco $(OPENROAD) flow/detail_route.tcl 2>&1 \
+		| tee $(LOGS)/5_route_eco.log | grep -E "^(route|tracks|flow):"
+	@if [ -f $(FLOW)/5_5_eco_edit.odb ]; then $(MAKE) --no-print-directory eco-time ECO_STAGE=5_route_eco; fi
+
+# Sign-off timing of a routed stage, one corner a session, such as make eco-time ECO_STAGE=5_route_mend
+ECO_STAGE ?= 5_route_mend
+.PHONY: eco-time
+eco-time:
+	ECO_STEP=extract ECO_INPUT=$(ECO_STAGE) $(OPENROAD) flow/timing_eco.tcl 2>&1 \
+		| tee $(LOGS)/$(ECO_STAGE)_eco_extract.log | grep -E "^(eco|flow):"
+	$(call eco_time,$(ECO_STAGE))
+
+# The signal nets at the ECO route's violations routed again, or the routed database unchanged
+MEND_INPUTS := $(FLOW)/5_route_eco.odb $(FLOW)/reports/5_route_eco_drc.rpt $(COMMON) flow/tracks.tcl \
 	flow/clock_trunk.tcl flow/route_mend.tcl
-$(STAMPS)/mend.hash: $(FLOW)/5_route_repair.odb FORCE
+$(STAMPS)/mend.hash: $(FLOW)/5_route_eco.odb FORCE
 	$(call stamp,$(MEND_INPUTS))
 $(FLOW)/5_route_mend.odb: $(STAMPS)/mend.hash
 	$(OPENROAD) flow/route_mend.tcl 2>&1 | tee $(LOGS)/5_route_mend.log | grep -E "^(mend|flow):"
@@ -284,7 +326,7 @@ report:
 
 # Layout picture of the latest stage
 image:
-	@stage=$$(for s in 6_final 5_route_mend 5_route_repair 5_route 4_cts 3_place 3_1_global 2_pdn 2_floorplan; do \
+	@stage=$$(for s in 6_final 5_route_mend 5_route_eco 5_route_repair 5_route 4_cts 3_place 3_1_global 2_pdn 2_floorplan; do \
 		if [ -f $(FLOW)/$$s.odb ]; then echo $$s; break; fi; done); \
 	IMAGE_STAGE=$$stage $(OPENROAD) flow/image.tcl 2>&1 | grep "^image:"
 

@@ -125,9 +125,20 @@ check_placement -verbose
 # then see over 60 ps of clock slew at TT (the update engine's training registers, 55 um from their
 # buffer). Splitting every long clock wire instead unbalanced the tree by up to 100 ps, so only the
 # sinks of leaf nets more than 35 um from their driver move to a new buffer at their centroid.
+# The tree builder hangs dummy loads (clkload cells, buffers whose output drives nothing) on some leaf
+# nets to balance them. Such a cell stays on its net and does not make the net a trunk net.
+proc drives_nothing {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round(35.0 * $dbu)}]
 set long_leaves {}
+set dummy_leaves 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -135,15 +146,24 @@ foreach net [$block getNets] {
     set driver ""
     set loads {}
     set leaf 1
+    set dummy 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
         } elseif {[$iterm isInputSignal]} {
-            if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![[[$iterm getInst] getMaster] isBlock]} {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![[$inst getMaster] isBlock]} {
+                if {[drives_nothing $inst]} {
+                    set dummy 1
+                    continue
+                }
                 set leaf 0
             }
             lappend loads $iterm
         }
+    }
+    if {$leaf && $dummy} {
+        incr dummy_leaves
     }
     if {!$leaf || $driver eq ""} {
         continue
@@ -193,7 +213,7 @@ foreach leaf $long_leaves {
         -buffer_name clkbuf_split_$split -net_name clknet_split_$split
     incr split
 }
-puts "cts: split $split long leaf nets"
+puts "cts: split $split long leaf nets, of $dummy_leaves leaf nets with a dummy load"
 detailed_placement
 check_placement -verbose
 

@@ -1,24 +1,24 @@
-# Mannheim-BPU route mend: route again the signal nets that the second detailed route left in violation
-# The second route can end with a few violations between signal nets squeezed beside the clock trunk's
-# guards. This stage takes the nets of each violation, and every other signal net whose route guides
-# come within 1 um of it, off the routed database, and routes them again on the routed design, with the trunk held
-# and guarded as in the routes before. When the second route left no violation it writes its database
-# unchanged.
+# Mannheim-BPU route mend: route again the signal nets that the last detailed route left in violation
+# The second route, or the timing ECO's route after it, can end with a few violations between signal
+# nets squeezed beside the clock trunk's guards. This stage takes the nets of each violation, and every
+# other signal net whose route guides come within 1 um of it, off the routed database, and routes them
+# again on the routed design, with the trunk held and guarded as in the routes before. When the last
+# route left no violation it writes its database unchanged.
 source flow/load.tcl
 source flow/tracks.tcl
 source flow/clock_trunk.tcl
-read_stage 5_route_repair
+read_stage 5_route_eco
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set trunk [trunk_nets clk]
 
-# Read the violations of the second route
+# Read the violations of the last route
 # A marker of one net against the obstructions alone is left: the trunk's guards stand 5 nm outside
 # its shapes and go before the sign-off, which judges the wire against the trunk itself.
-set markers [router_violations $reports_dir/5_route_repair_drc.rpt]
-set violations [real_violations $reports_dir/5_route_repair_drc.rpt]
-puts "mend: [llength $violations] violations between nets left by the second route, and\
+set markers [router_violations $reports_dir/5_route_eco_drc.rpt]
+set violations [real_violations $reports_dir/5_route_eco_drc.rpt]
+puts "mend: [llength $violations] violations between nets left by the last route, and\
     [expr {[llength $markers] - [llength $violations]}] markers against obstructions alone"
 if {![llength $violations]} {
     save_stage 5_route_mend

@@ -222,11 +222,11 @@ the core area. A dash means the stage was not reached.
      - :doc:`route-n7-9`
    * - route-n7-10
      - 7
-     - first detailed route, repair
-     - 7.3 (first route)
+     - GDS, sign-off (fails on clock-pin slew)
+     - 28.2
      - 0
-     - -8.6 (first route)
+     - 5.6
      - 0
-     - \-
+     - 0
      - 32,070
      - :doc:`route-n7-10`
