@@ -25,17 +25,23 @@ global_route -congestion_iterations 50 -congestion_report_file $reports_dir/5_ro
 estimate_parasitics -global_routing
 report_stage_timing 5_1_global_route
 
-# Repair what global routing moved, rerouting the changed nets
-global_route -start_incremental
-repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
+# Repair what global routing moved, then route globally again, in two rounds
+# Incremental global routing around the repair stopped with GRT-0229 (an edge's usage counted below
+# zero) on run route-n7-11's placement, so the repair reads the last global routes' parasitics, with
+# estimates for the nets that it changes, and the whole design is routed again after each round. One
+# round left 6.6 ps of setup where the incremental repair of route-n7-10 left 19.4 ps.
+for {set round 1} {$round <= 2} {incr round} {
+    repair_timing -setup -setup_margin 20 -repair_tns 100
+    repair_timing -hold -hold_margin 5 -allow_setup_violations
+    detailed_placement
+    check_placement -verbose
+    global_route -congestion_iterations 50 -congestion_report_file $reports_dir/5_route_congestion_$round.rpt
+    estimate_parasitics -global_routing
+    report_stage_timing 5_1_repair_round_$round
+}
 
 # Report the repaired timing, then place decaps in free sites so that the detailed router sees them
 if {$decap_cells} {
-    estimate_parasitics -global_routing
     report_stage_timing 5_1_repaired
     source flow/decap_cells.tcl
     check_placement -verbose
