@@ -600,9 +600,13 @@ are balanced with the flops that they drive. Leaf clusters hold at most 16
 sinks within 40 um. After legalization, the sinks of a leaf net that lie
 more than 35 um (Manhattan distance) from its driver are moved to a new
 buffer at their centroid, provided that there are at least two of them.
-This keeps the clock-pin slew under the 60 ps limit at TT. The update
-engine's training registers need it, because they are spread along the
-tables that they write.
+Where every sink of the leaf net lies that far, the leaf buffer itself
+moves to their centroid instead, with any dummy load that the tree builder
+hung on the net, so that no buffer level is added. A dummy load (a buffer
+whose output drives nothing) does not count as a sink. This keeps the
+clock-pin slew under the 60 ps limit at TT. The update engine's training
+and arrival registers need it, because they are spread along the tables
+that they write.
 
 With the flow setting ``EARLY_SRAM_CLOCKS=1``, which the release build
 uses, the SRAM clock pins are balanced ahead of the registers. The tree builder

@@ -120,13 +120,16 @@ if {$trunk_padding} {
 detailed_placement -max_displacement {100 60}
 check_placement -verbose
 
-# Split the far sinks of long leaf nets onto a buffer of their own
+# Split the far sinks of long leaf nets onto a buffer of their own, or move a leaf buffer to its sinks
 # Legalization pushes a few leaf buffers off their cluster, around a macro, and the flops at the far end
 # then see over 60 ps of clock slew at TT (the update engine's training registers, 55 um from their
 # buffer). Splitting every long clock wire instead unbalanced the tree by up to 100 ps, so only the
 # sinks of leaf nets more than 35 um from their driver move to a new buffer at their centroid.
 # The tree builder hangs dummy loads (clkload cells, buffers whose output drives nothing) on some leaf
-# nets to balance them. Such a cell stays on its net and does not make the net a trunk net.
+# nets to balance them. Such a cell does not make the net a trunk net. In the update engine's gated
+# subtrees the builder left whole leaf nets 40 to 90 um from their buffer: where every sink of a leaf
+# net is far, the buffer and the net's dummy loads move to the sinks' centroid instead, which adds no
+# buffer level and no trunk net (splitting them added 34 trunk nets there in run route-n7-11).
 proc drives_nothing {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -177,12 +180,13 @@ foreach net [$block getNets] {
         }
     }
     if {[llength $far] >= 2} {
-        lappend long_leaves [list $driver $far]
+        lappend long_leaves [list $driver $far [expr {[llength $far] == [llength $loads]}]]
     }
 }
 set split 0
+set moved 0
 foreach leaf $long_leaves {
-    lassign $leaf driver far
+    lassign $leaf driver far all_far
     set pins {}
     set sum_x 0
     set sum_y 0
@@ -209,11 +213,23 @@ foreach leaf $long_leaves {
     }
 
     set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+    if {$all_far && $sram_pins == 0} {
+        set x [expr {round($sum_x / [llength $far])}]
+        set y [expr {round($sum_y / [llength $far])}]
+        foreach iterm [[$driver getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ([$iterm isInputSignal] && [drives_nothing $inst])} {
+                $inst setLocation $x $y
+            }
+        }
+        incr moved
+        continue
+    }
     insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] -load_pins $pins -location $location \
         -buffer_name clkbuf_split_$split -net_name clknet_split_$split
     incr split
 }
-puts "cts: split $split long leaf nets, of $dummy_leaves leaf nets with a dummy load"
+puts "cts: split $split long leaf nets and moved $moved leaf buffers to their sinks, of $dummy_leaves leaf nets with a dummy load"
 detailed_placement
 check_placement -verbose
 

@@ -230,3 +230,13 @@ the core area. A dash means the stage was not reached.
      - 0
      - 32,070
      - :doc:`route-n7-10`
+   * - route-n7-11
+     - 7
+     - clock trunk (mend rounds did not converge)
+     - 18.5 (global route)
+     - 0
+     - 5.4 (global route)
+     - 0
+     - \-
+     - 32,070
+     - :doc:`route-n7-11`
