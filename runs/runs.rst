@@ -240,3 +240,13 @@ the core area. A dash means the stage was not reached.
      - \-
      - 32,070
      - :doc:`route-n7-11`
+   * - route-n7-12
+     - 7
+     - clock trunk (mend rounds did not converge)
+     - 13.4 (global route)
+     - 0
+     - 4.4 (global route)
+     - 0
+     - \-
+     - 32,070
+     - :doc:`route-n7-12`
