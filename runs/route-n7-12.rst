@@ -65,16 +65,16 @@ cluster of trunk cells, so the trunk stage is not yet robust to where the
 tree builder stacks its buffers.
 
 The clusters of this run and of ``route-n7-11`` both stand against supply
-via stacks. The power grid joins the
-M1 and M2 rails to the straps above M7 by via stacks through M3 to M7, one
-on each rail of the column's net (every 0.54 um), in 71 columns across the
-die (read from this run's ``5_2_trunk_walls`` database). A VSS column runs at x = 180.16 um, through
+via stacks. The power grid joins the M1 and M2 rails to the straps above M7
+by via stacks through M3 to M7, one on each rail of the column's net (every
+0.54 um), in 71 columns across the die (read from this run's
+``5_2_trunk_walls`` database). A VSS column runs at x = 180.16 um, through
 the middle of this run's long segments, with a VDD column at 183.37 um. In
 ``route-n7-11`` the long segments lay at x = 85.8 to 86.3 um between a VSS
 column at 84.16 um and a VDD column at 87.37 um, and its third mend round
 named VSS shapes on M5 and M6 at x = 84.1 um against the accept gates' trunk
-nets. Keeping trunk pins clear of those columns, as the trunk stagger
-keeps them clear of each other, is the next step. It has not been tried.
+nets. Keeping trunk pins clear of those columns, as the trunk stagger keeps
+them clear of each other, is the next step. It has not been tried.
 
 The run stopped there. The stages up to ``5_2_trunk_walls`` are saved in
 the build folder.
