@@ -106,16 +106,19 @@ whose answers came after *j*'s lookup are dropped, as the model does.
 ``req_ready`` and ``redir_ready`` are low in *r+1* and *r+2*.
 
 A redirect may name a block only if, since the block's lookup, the history
-has never held more than 256 bits of younger blocks. More younger bits would
-overwrite ring bits that the restored history still reads. A back end that
-updates and retires blocks in lookup order always meets this, because at
-most 63 younger blocks are live.
+has never held more than 253 bits of younger blocks. With the block's own
+bit and those of up to two older blocks answered after its lookup, that
+makes at most 256 bits beyond its checkpoint, which is what the ring keeps.
+More bits would overwrite ring bits that the restored history still reads.
+A back end that updates and retires blocks in lookup order always meets
+this, because at most 63 younger blocks are live.
 
 A redirect naming a tag whose checkpoint has not been written since reset
 restores the reset history: the pointer, every fold and the whole history
 ring are cleared, as at reset, and prediction recovers as new history builds
-up. The 256-bit limit does not apply to such a redirect, because the ring
-is cleared with the reset history.
+up. The 253-bit limit does not apply to such a redirect, because the ring
+is cleared with the reset history. After such a redirect, a redirect may
+name only blocks looked up after it.
 
 Tag reuse
 ---------
