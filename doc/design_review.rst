@@ -50,13 +50,15 @@ Ordinary operation
        fall four apart under the stated load. The checkpoint write buffer
        holds five entries and ``req_ready`` admits four, so the update's
        checkpoint read, which holds back one buffered write, costs no
-       lookup.
+       lookup. A dropped update steals no macro cycle, so its read leaves
+       the port to the buffer, or the buffer would stay an entry fuller.
      - bench runs ``test=workload`` and
        ``test=flush_reuse,lookup_windows +seed=3``: every window of 4 cycles
        from the first update on, for a single update, a period-8 stream at
-       each of the 8 phases and periods 9, 10, 12 and 16, fails the test
-       below 3, and ``FIGURE fewest_lookups_in_4`` over all of them is held
-       to 3 by a goal
+       each of the 8 phases, periods 9, 10, 12 and 16, and period-8 streams
+       starting 8, 9, 11 and 16 cycles after a dropped update at phases 0,
+       3 and 6, fails the test below 3, and ``FIGURE fewest_lookups_in_4``
+       over all of them is held to 3 by a goal
    * - O4
      - Resetting the history to an overridden block's lookup history dropped
        the correct bits of the two blocks before it, and needed a checkpoint
@@ -95,8 +97,10 @@ Limits, errors and mode changes
      - high
      - ``redir_ready`` is low during reset and the sweep, and a vector of
        tags written since reset drops updates naming other tags and restores
-       the reset history for redirects naming them. That restore also
-       clears the history ring, so the folds stay those of the ring.
+       the reset history for redirects naming them. A dropped update's read
+       leaves the checkpoint port to the write buffer. The restore of the
+       reset history also clears the history ring, so the folds stay those
+       of the ring.
      - bench runs ``test=reset_mid``: reset alone in mid-traffic, then
        redirects and updates naming pre-reset tags, and
        ``test=redirect,reset_history_ring +seed=5``: restores of the reset

@@ -281,7 +281,8 @@ Checkpoint table
 The checkpoint macro has one port, used in each cycle by the first of:
 
 #. the read of a redirect accepted in the previous cycle
-#. the checkpoint read of a training update (see below)
+#. the checkpoint read of a training update whose tag has been enqueued
+   since reset at the start of the read cycle (see below)
 #. the write of the oldest entry of the checkpoint write buffer
 
 Each lookup in cycle 1 enqueues its checkpoint at the end of that cycle, even
@@ -337,7 +338,8 @@ Checkpoint read of a training update
 A training update accepted in cycle *u* reads the checkpoint named by
 ``upd_meta[5:0]`` in *u+1*, or in *u+2* if a redirect read takes *u+1*. If
 the tag has not been enqueued since reset at the start of the read cycle, the
-update is dropped: it is dequeued in its turn as a none packet. Otherwise the
+update is dropped: its read leaves the checkpoint port to the write buffer,
+and it is dequeued in its turn as a none packet. Otherwise the
 read data, chosen as for a restore, arrives one cycle later, and at the end of
 that cycle the engine stores every table's index and tag in the queue entry.
 In both cases the entry can be scheduled from the cycle after the data
@@ -380,7 +382,9 @@ The checkpoint port limits lookups too. A training update's checkpoint read
 takes the port in the cycle after the update is accepted, so that cycle
 drains no buffered write and the checkpoint write buffer gains an entry. With
 one lookup a cycle the buffer then stays one entry fuller until a cycle
-without a lookup in cycle 1, such as the one after R - 1. The buffer holds
+without a lookup in cycle 1, such as the one after R - 1. An update that is
+dropped has no such cycle, as it steals no macro cycle, and its read does
+not take the port, so it leaves the buffer as it was. The buffer holds
 five entries and the rule for ``req_ready`` admits four, so a single read
 costs no lookup. At the start of a burst the checkpoint reads of the queued
 updates hold the port in consecutive cycles and the buffer fills. With

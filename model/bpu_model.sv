@@ -783,7 +783,8 @@ module bpu_model #(
         count_squashed++;
 
       // Share the checkpoint port, redirect read first, then update read, then buffer write.
-      // The read of an update that turns out to be dropped still takes the port.
+      // An update read of a tag not enqueued since reset drops the update and leaves the port
+      // to the buffer write.
       port_busy = 1'b0;
       if (redirect_cycle == cycle - 1) begin
         if (buffered_entries(redirect_tag) > 1)
@@ -811,13 +812,13 @@ module bpu_model #(
       end
       for (int i = 0; i < queue_count; i++)
         if (queue[i].op == OP_TRAIN && queue[i].read_cycle == cycle) begin
-          if (port_busy)
-            fault("checkpoint port taken twice");
-          port_busy = 1'b1;
           if (!checkpoint_written[queue[i].tag]) begin
             queue[i].dropped = 1'b1;
             count_dropped++;
           end else begin
+            if (port_busy)
+              fault("checkpoint port taken twice");
+            port_busy = 1'b1;
             if (buffered_entries(queue[i].tag) > 1)
               count_update_both++;
             else if (buffered_entries(queue[i].tag) == 1 && checkpoint_shadowed[queue[i].tag])

@@ -288,8 +288,11 @@ module bpu_history
   end
 
   // Arbitrate the checkpoint port
+  // An update whose tag no lookup has written since reset is dropped with the reset history and needs no
+  // data from the macro, so its read leaves the port to a buffered write. Had it taken the port, the
+  // buffer would stay an entry fuller, as no cycle without a lookup in cycle 1 follows to drain it.
   assign update_read_grant = update_read_request && !redirect_read;
-  assign port_read = redirect_read || update_read_request;
+  assign port_read = redirect_read || (update_read_request && written[update_read_tag]);
   assign buffer_write = !port_read && buffer_count != '0;
   assign read_tag = redirect_read ? redirect_tag : update_read_tag;
 

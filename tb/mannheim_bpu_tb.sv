@@ -287,6 +287,9 @@ module mannheim_bpu_tb;
   // Tags whose checkpoints a directed sequence still needs
   logic        tag_reserved [64];
 
+  // Tag kept from every lookup of the window cases, so that an update naming it is dropped
+  localparam int UNWRITTEN_TAG = 63;
+
   // Offers held on the channels
   logic        update_offered;
   logic        update_forced;
@@ -397,6 +400,8 @@ module mannheim_bpu_tb;
 
   // Update stream of a test
   int          stream_period;
+  int          stream_gap;
+  int          stream_unwritten;
   int          stream_left;
   longint      stream_next;
   longint      stream_offered;
@@ -725,12 +730,23 @@ module mannheim_bpu_tb;
       return;
     end
 
-    // Stream of a test, each update naming the oldest answered block
+    // Stream of a test, each update naming the oldest answered block. A stream may open with an
+    // update naming an unwritten tag, followed by the next one after its own gap.
     if (stream_left > 0) begin
       if (now == stream_next) begin
         if (update_offered)
           bench_fail("stream update due while the previous one is still offered");
-        else if (answered.size() == 0)
+        else if (stream_unwritten >= 0) begin
+          if (model.checkpoint_written[stream_unwritten])
+            bench_fail($sformatf("tag %0d written since reset, so its update would not be dropped",
+                                 stream_unwritten));
+          packet_fields(2'd0);
+          upd_meta[5:0] = 6'(stream_unwritten);
+          update_block = -1;
+          update_offered = 1'b1;
+          upd_valid = 1'b1;
+          stream_offered = now;
+        end else if (answered.size() == 0)
           bench_fail("no answered block for the stream update");
         else begin
           tag = answered[0];
@@ -741,7 +757,8 @@ module mannheim_bpu_tb;
           upd_valid = 1'b1;
           stream_offered = now;
         end
-        stream_next = stream_next + 64'(stream_period);
+        stream_next = stream_next + 64'(stream_unwritten >= 0 ? stream_gap : stream_period);
+        stream_unwritten = -1;
         stream_left--;
       end
       return;
@@ -1381,6 +1398,7 @@ module mannheim_bpu_tb;
     update_slots = 1'b1;
     update_slot_phase = 0;
     backlog_limit = 6;
+    tag_reserved[UNWRITTEN_TAG] = 1'b1;
     fewest_in_4 = 4;
     windows_case = "workload stream";
     windows_strict = 1'b0;
@@ -1406,6 +1424,7 @@ module mannheim_bpu_tb;
     $display("workload: %0d updates, %0d blocks retired without an update, %0d squashed, %0d overrides",
              accepted_updates, retired_blocks, squashed_blocks, overrides_seen);
     window_cases("workload");
+    tag_reserved[UNWRITTEN_TAG] = 1'b0;
     if (fewest_in_4 < 3)
       bench_fail("fewer than three lookups in four consecutive cycles");
     $display("FIGURE lookup_rate %0.4f", real'(window_lookups) / real'(window_cycles));
@@ -1414,9 +1433,11 @@ module mannheim_bpu_tb;
 
   // One stream with a request offered every cycle. Period 0 is a single update. The stream
   // starts in the first cycle whose number modulo 8 is the phase, after the engine and the
-  // checkpoint buffer have settled.
-  task automatic window_case(string label, string name, int period, int updates, int phase);
+  // checkpoint buffer have settled. With a gap above 0, the stream opens with an update naming
+  // UNWRITTEN_TAG, which is dropped, and the training updates follow that many cycles later.
+  task automatic window_case(string label, string name, int period, int updates, int phase, int gap);
     longint first;
+    int dropped;
     while (update_offered || model.queue_count != 0 || model.job_count != 0)
       cycle();
     run_cycles(24);
@@ -1429,6 +1450,12 @@ module mannheim_bpu_tb;
     stream_period = period;
     stream_next = first;
     stream_left = updates;
+    if (gap > 0) begin
+      stream_unwritten = UNWRITTEN_TAG;
+      stream_gap = gap;
+      stream_left++;
+    end
+    dropped = model.count_dropped;
     while (stream_left > 0)
       cycle();
     run_cycles(24);
@@ -1436,24 +1463,32 @@ module mannheim_bpu_tb;
     if (windows_armed)
       bench_fail($sformatf("%s: no stream update accepted", windows_case));
     windows_armed = 1'b0;
+    if (model.count_dropped - dropped != (gap > 0 ? 1 : 0))
+      bench_fail($sformatf("%s: %0d updates dropped", windows_case, model.count_dropped - dropped));
     $display("%s: %s from cycle %0d, fewest %0d requests in %0d windows of 4 cycles", label, name, first,
              case_fewest, windows_counted);
   endtask
 
-  // Window cases: a single update, a period-8 stream at each phase and longer periods, with
-  // overrides off so that no squash empties cycle 1
+  // Window cases: a single update, a period-8 stream at each phase, longer periods, and
+  // period-8 streams after a dropped update, with overrides off so that no squash empties
+  // cycle 1. The caller keeps UNWRITTEN_TAG from every lookup since reset.
   task automatic window_cases(string label);
     int periods [4] = '{9, 10, 12, 16};
+    int gaps [4] = '{8, 9, 11, 16};
     quiet_settings();
     hold_valids = 1'b1;
     req_percent = 100;
     backlog_limit = 6;
     send_packet(2'd1, 3'b010);
-    window_case(label, "single update", 0, 1, 0);
+    window_case(label, "single update", 0, 1, 0, 0);
     for (int phase = 0; phase < 8; phase++)
-      window_case(label, $sformatf("period 8 at phase %0d", phase), 8, 12, phase);
+      window_case(label, $sformatf("period 8 at phase %0d", phase), 8, 12, phase, 0);
     foreach (periods[i])
-      window_case(label, $sformatf("period %0d", periods[i]), periods[i], 8, 0);
+      window_case(label, $sformatf("period %0d", periods[i]), periods[i], 8, 0, 0);
+    foreach (gaps[i])
+      for (int phase = 0; phase < 8; phase += 3)
+        window_case(label, $sformatf("dropped update, first training %0d cycles later at phase %0d", gaps[i], phase),
+                    8, 4, phase, gaps[i]);
     send_packet(2'd1, 3'b011);
     quiet_settings();
   endtask
@@ -1666,8 +1701,10 @@ module mannheim_bpu_tb;
     apply_reset(4);
     quiet_settings();
     wait_reset_done();
+    tag_reserved[UNWRITTEN_TAG] = 1'b1;
     fewest_in_4 = 4;
     window_cases("lookup_windows");
+    tag_reserved[UNWRITTEN_TAG] = 1'b0;
     $display("lookup_windows: fewest %0d requests in 4 cycles over every case", fewest_in_4);
   endtask
 
@@ -2934,12 +2971,13 @@ module mannheim_bpu_tb;
 
   // Deep reads of the checkpoint write buffer. Cycle x is the acceptance of the block whose
   // checkpoint is read. Lookups run from x-9 to x. A training update of a tag not enqueued since
-  // reset, as one left over from before the reset, is accepted in x-7 and dropped, but its read
-  // holds the port in x-6, so the buffer stays one entry fuller while the lookups go on. Training
-  // fillers accepted from x-2 hold the port from x-1. With five of them the block is at position 3
-  // when a restore reads it in x+5, and with four it is at position 2 for a restore, an update or
-  // both. Position 4 is out of reach, since it needs six port reads in a row ahead of the read,
-  // and neither the update queue nor the redirect spacing allows that many.
+  // reset, as one left over from before the reset, is accepted in x-7 and dropped, and its read
+  // leaves the port to the buffer write in x-6, so the buffer stays as it was. Training fillers
+  // accepted from x-2 hold the port from x-1. With five of them the block is at position 2 when a
+  // restore reads it in x+5, and with four it is at position 1 for a restore, an update or both.
+  // Position 3 is out of reach. With a lookup every cycle the block's position is the number of
+  // port reads ahead of its own less three, and the queue holds only five updates whose macro
+  // cycles spare the lookups, while a redirect costs more lookups than the one read it adds.
   localparam int DEEP_VARIANTS = 3;
   localparam int DEEP_ROUNDS = 11;
 
@@ -3007,8 +3045,8 @@ module mannheim_bpu_tb;
       deep_probe_hits++;
   endtask
 
-  // One read. Variant 0 restores at position 3, variant 1 updates at position 2 and variant 2
-  // does both in one cycle at position 2, the update read following the restore's.
+  // One read. Variant 0 restores at position 2, variant 1 updates at position 1 and variant 2
+  // does both in one cycle at position 1, the update read following the restore's.
   task automatic deep_round(int variant, int target_head);
     int fillers [5];
     int filler_count;
@@ -3089,7 +3127,7 @@ module mannheim_bpu_tb;
 
     // Check the position and head of the read once the model has made it
     run_cycles(3);
-    expected = variant == 0 ? 3 : 2;
+    expected = variant == 0 ? 2 : 1;
     if (variant != 1) begin
       position = model.last_restore_position;
       head_read = model.last_restore_head;
@@ -3181,11 +3219,11 @@ module mannheim_bpu_tb;
              deep_probe_hits, deep_probes, deep_probe_skipped);
     $display("ckpt_deep_read: %0d of %0d aliases met the trained table 1 entry", deep_alias_hits, deep_aliases);
 
-    // Every head slot at positions 3 and 2
+    // Every head slot for restores at positions 2 and 1 and update reads at position 1
     reached = 0;
     for (int slot = 0; slot < 5; slot++)
-      reached += int'(deep_count(1'b1, 3, slot) > 0) + int'(deep_count(1'b1, 2, slot) > 0) +
-                 int'(deep_count(1'b0, 2, slot) > 0);
+      reached += int'(deep_count(1'b1, 2, slot) > 0) + int'(deep_count(1'b1, 1, slot) > 0) +
+                 int'(deep_count(1'b0, 1, slot) > 0);
     if (reached < 15)
       bench_fail($sformatf("ckpt_deep_read: %0d of 15 position and head pairs reached", reached));
     if (deep_probe_hits < deep_probes || deep_probe_skipped > 0)
@@ -3792,6 +3830,8 @@ module mannheim_bpu_tb;
     case_fewest = 4;
     fewest_in_4 = 4;
     stream_period = 0;
+    stream_gap = 0;
+    stream_unwritten = -1;
     stream_left = 0;
     stream_next = -1;
     stream_offered = -1;
