@@ -604,6 +604,9 @@ are balanced with the flops that they drive. Leaf clusters hold at most 16
 sinks within 40 um. After legalization, the sinks of a leaf net that lie
 more than 35 um (Manhattan distance) from its driver are moved to a new
 buffer at their centroid, provided that there are at least two of them.
+The new buffer is driven by the net that feeds the leaf buffer, so that it
+stands beside the leaf buffer and both nets stay leaf nets; only below a
+clock gate that drives its registers directly does it go below the gate.
 Where every sink of the leaf net lies that far, the leaf buffer itself
 moves to their centroid instead, with any dummy load that the tree builder
 hung on the net, so that no buffer level is added. A dummy load (a buffer
@@ -618,9 +621,9 @@ reads copies of the SRAM views with an insertion delay on ``clk``, which
 ``flow/cts.tcl`` sets for each SRAM, and leaves that much delay out of each
 SRAM's branch. No SRAM's arrival plus its value may exceed the latest register
 subtree in the balancer's log, or every register gets a delay buffer more.
-Far SRAM clock pins are split off beside their leaf buffer rather than below
-it. The SRAM inputs then meet their hold with few buffers and give up the
-same amount of setup, and the read paths gain it. In run ``hold-2`` the SRAM
+Far SRAM clock pins are split off beside their leaf buffer in the same way.
+The SRAM inputs then meet their hold with few buffers and give up the same
+amount of setup, and the read paths gain it. In run ``hold-2`` the SRAM
 clocks came 19 to 46 ps ahead of the mean register latency at FF.
 
 The period is 1,176 ps at the slow corner (SS, 0.63 V, 100 C), with 35 ps of

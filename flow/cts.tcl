@@ -184,6 +184,7 @@ foreach net [$block getNets] {
     }
 }
 set split 0
+set beside 0
 set moved 0
 foreach leaf $long_leaves {
     lassign $leaf driver far all_far
@@ -199,19 +200,6 @@ foreach leaf $long_leaves {
         incr sram_pins [[[$iterm getInst] getMaster] isBlock]
     }
 
-    # Hang far SRAM clock pins on the net that feeds their leaf buffer before they are split off
-    # Each SRAM clock pin is 25 fF, so a split buffer below the leaf buffer would put two such heavily loaded
-    # stages ahead of the far SRAMs where the builder balanced one. With early SRAM clocks, banks 0 and 1
-    # came 60 ps behind banks 2 and 3 at SS that way.
-    if {$early_sram_clocks && $sram_pins == [llength $far]} {
-        set upper [[[$driver getInst] findITerm A] getNet]
-        foreach load $far {
-            set iterm [lindex $load 0]
-            $iterm disconnect
-            $iterm connect $upper
-        }
-    }
-
     set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
     if {$all_far && $sram_pins == 0} {
         set x [expr {round($sum_x / [llength $far])}]
@@ -225,11 +213,31 @@ foreach leaf $long_leaves {
         incr moved
         continue
     }
+
+    # Hang the far sinks on the net that feeds their leaf buffer before they are split off, so that the new
+    # buffer stands beside the leaf buffer rather than below it. Each SRAM clock pin is 25 fF, so a split
+    # buffer below the leaf buffer would put two such heavily loaded stages ahead of the far SRAMs where the
+    # builder balanced one (with early SRAM clocks, banks 0 and 1 came 60 ps behind banks 2 and 3 at SS that
+    # way). Below the leaf buffer, the split also left the near registers on a net that drives a buffer,
+    # which makes it a trunk net whose register clock pins the trunk must reach: 15 such nets in run
+    # route-n7-12, among the clock buffers where its trunk mend rounds did not converge. Beside it, every
+    # net below a split stays a leaf. A leaf net driven by a clock gate has no such feeding net, and its
+    # far sinks are still split off below it.
+    set feed [expr {[$driver getInst] ne "NULL" ? [[$driver getInst] findITerm A] : "NULL"}]
+    if {$feed ne "NULL" && [$feed getNet] ne "NULL" && ($sram_pins == 0 || $early_sram_clocks)} {
+        set upper [$feed getNet]
+        incr beside
+        foreach load $far {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $upper
+        }
+    }
     insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] -load_pins $pins -location $location \
         -buffer_name clkbuf_split_$split -net_name clknet_split_$split
     incr split
 }
-puts "cts: split $split long leaf nets and moved $moved leaf buffers to their sinks, of $dummy_leaves leaf nets with a dummy load"
+puts "cts: split $split long leaf nets ($beside beside their leaf buffer) and moved $moved leaf buffers to their sinks, of $dummy_leaves leaf nets with a dummy load"
 detailed_placement
 check_placement -verbose
 
