@@ -167,20 +167,32 @@ define eco_time
 	for corner in $(ECO_CORNERS); do grep -hE "^(eco|Error)" $(LOGS)/$(1)_eco_time_$$corner.log | grep -v wrote; done; \
 	exit $$status
 endef
+# Each round after the first buffers the endpoints that the previous round's route left under the target,
+# and the round after the last passes its input on unchanged. In run route-n7-13 the first round's route
+# took 4 to 6 ps of hold from the input ports upd_addr[26] and upd_addr[28], which no round had buffered.
+ECO_ROUNDS ?= 3
 $(STAMPS)/eco.hash: $(FLOW)/5_route_repair.odb FORCE
-	$(call stamp,$(ECO_INPUTS),TIMING_ECO TRUNK_PADDING)
+	$(call stamp,$(ECO_INPUTS),TIMING_ECO TRUNK_PADDING ECO_ROUNDS)
 $(FLOW)/5_route_eco.odb: $(STAMPS)/eco.hash
-	rm -f $@ $(FLOW)/5_5_eco_edit.odb
+	rm -f $@ $(FLOW)/5_5_eco_edit.odb $(FLOW)/5_route_eco_*.odb
 	ECO_STEP=extract ECO_INPUT=5_route_repair $(OPENROAD) flow/timing_eco.tcl 2>&1 \
 		| tee $(LOGS)/5_5_eco_extract.log | grep -E "^(eco|flow):"
 	$(call eco_time,5_route_repair)
-	ECO_STEP=edit ECO_INPUT=5_route_repair $(OPENROAD) flow/timing_eco.tcl 2>&1 \
-		| tee $(LOGS)/5_5_eco_edit.log | grep -E "^(eco|flow):" | grep -v "^eco: setup at"
-	@if [ -f $@ ]; then exit 0; fi; \
-	set -x; \
-	ROUTE_INPUT=5_5_eco_edit ROUTE_OUTPUT=5_route_eco $(OPENROAD) flow/detail_route.tcl 2>&1 \
-		| tee $(LOGS)/5_route_eco.log | grep -E "^(route|tracks|flow):"
-	@if [ -f $(FLOW)/5_5_eco_edit.odb ]; then $(MAKE) --no-print-directory eco-time ECO_STAGE=5_route_eco; fi
+	@input=5_route_repair; \
+	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
+		rm -f $(FLOW)/5_5_eco_edit.odb; \
+		echo "eco: round $$round on $$input"; \
+		ECO_LAST=$$([ $$round -gt $(ECO_ROUNDS) ] && echo 1 || echo 0) ECO_STEP=edit ECO_INPUT=$$input \
+			$(OPENROAD) flow/timing_eco.tcl 2>&1 | tee $(LOGS)/5_5_eco_edit_$$round.log \
+			| grep -E "^(eco|flow):" | grep -v "^eco: setup at"; \
+		[ -f $@ ] && exit 0; \
+		[ -f $(FLOW)/5_5_eco_edit.odb ] || exit 1; \
+		ROUTE_INPUT=5_5_eco_edit ROUTE_OUTPUT=5_route_eco_$$round $(OPENROAD) flow/detail_route.tcl 2>&1 \
+			| tee $(LOGS)/5_route_eco_$$round.log | grep -E "^(route|tracks|flow):"; \
+		[ -f $(FLOW)/5_route_eco_$$round.odb ] || exit 1; \
+		$(MAKE) --no-print-directory eco-time ECO_STAGE=5_route_eco_$$round || exit 1; \
+		input=5_route_eco_$$round; \
+	done; exit 1
 
 # Sign-off timing of a routed stage, one corner a session, such as make eco-time ECO_STAGE=5_route_mend
 ECO_STAGE ?= 5_route_mend

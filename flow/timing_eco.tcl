@@ -9,7 +9,8 @@
 # ECO_STEP time     time ECO_INPUT at ECO_CORNER (SS, TT or FF) and list the endpoints under the targets
 #                   in build/flow/reports/ECO_INPUT_eco_CORNER.txt
 # ECO_STEP edit     buffer the listed hold endpoints of ECO_INPUT and write 5_5_eco_edit, or, with
-#                   nothing to mend or with TIMING_ECO at 0, write ECO_INPUT unchanged as 5_route_eco
+#                   nothing to mend, with TIMING_ECO at 0 or in the round after the last (ECO_LAST=1),
+#                   write ECO_INPUT unchanged as 5_route_eco
 source flow/config.tcl
 set_thread_count $threads
 
@@ -157,6 +158,9 @@ proc copy_unchanged {reason} {
 }
 if {![flow_setting TIMING_ECO]} {
     copy_unchanged "TIMING_ECO is 0 ([dict size $deficits] hold endpoints listed)"
+}
+if {[flow_setting ECO_LAST]} {
+    copy_unchanged "no ECO round left ([dict size $deficits] hold endpoints listed)"
 }
 if {![dict size $deficits]} {
     copy_unchanged "no hold endpoint under $hold_target ps at SS, TT or FF"
