@@ -250,3 +250,13 @@ the core area. A dash means the stage was not reached.
      - \-
      - 32,070
      - :doc:`route-n7-12`
+   * - route-n7-13
+     - 7
+     - GDS, sign-off (SIGNOFF PASS)
+     - 36.1
+     - 0
+     - 3.2
+     - 0
+     - 0
+     - 32,070
+     - :doc:`route-n7-13`
