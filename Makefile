@@ -431,7 +431,7 @@ hold-skew: $(FLOW)/4_cts.odb
 # failing on bad inputs
 # HOLD_STAGES names the repairing stages to read, such as HOLD_STAGES="4_cts 5_1_global_route" before the
 # detailed route. A Tcl error stops openroad without a verdict, so the recipe adds the FAIL line then.
-HOLD_STAGES ?= 4_cts 5_1_global_route 5_4_repaired
+HOLD_STAGES ?= 4_cts 5_1_global_route 5_4_repaired 5_route_eco
 hold-classes:
 	@mkdir -p $(LOGS); \
 	HOLD_STAGES="$(HOLD_STAGES)" $(OPENROAD) scripts/hold_classes.tcl > $(LOGS)/hold_classes.log 2>&1; \

@@ -107,6 +107,11 @@ The worst hold paths run from input ports to the update queue's address
 registers (FF, ``upd_addr[2]``) and to the first flop of scan chain 4 (SS,
 ``scan_in[4]``). The layout picture is ``runs/route-n7-13.png``.
 
-Not checked here: the hold buffer classes (``make hold-classes`` stopped,
-as its reading of the global routing log did not yet sum the two repair
-rounds), and the release steps, which follow in a clean clone.
+``make hold-classes`` first stopped on this database, because it read only
+the first of the two repair rounds in the global routing log (5 buffers
+against 3 logged). It now sums every round and counts the timing ECO's
+buffers too: 521 hold buffers, 454 with the tree, 5 after global routing,
+20 after the first route and 42 in the ECO rounds (3 SRAM input, 133 scan,
+378 port, 7 register).
+
+The release steps follow in a clean clone.

@@ -2,7 +2,7 @@
 source flow/load.tcl
 set flow_dir [expr {[info exists ::env(HOLD_FLOW)] && $::env(HOLD_FLOW) ne "" ? $::env(HOLD_FLOW) : $results_dir}]
 set results_dir $flow_dir
-set stages [expr {[info exists ::env(HOLD_STAGES)] && $::env(HOLD_STAGES) ne "" ? $::env(HOLD_STAGES) : "4_cts 5_1_global_route 5_4_repaired"}]
+set stages [expr {[info exists ::env(HOLD_STAGES)] && $::env(HOLD_STAGES) ne "" ? $::env(HOLD_STAGES) : "4_cts 5_1_global_route 5_4_repaired 5_route_eco"}]
 set margin 10.0
 
 proc fail {message} {
@@ -10,13 +10,15 @@ proc fail {message} {
     exit 1
 }
 
-# Name each repairing stage's database before the repair and its log
+# Name each repairing stage's database before the repair, its logs and the names of its hold buffers
+# The global routing stage repairs in two rounds and the timing ECO in up to three, each with a log line.
 set known {
-    4_cts {4_1_tree 4_cts.log}
-    5_1_global_route {4_cts 5_1_global_route.log}
-    5_4_repaired {5_route 5_4_repaired.log}
+    4_cts {4_1_tree {4_cts.log} {^hold\d+$}}
+    5_1_global_route {4_cts {5_1_global_route.log} {^hold\d+$}}
+    5_4_repaired {5_route {5_4_repaired.log} {^hold\d+$}}
+    5_route_eco {5_route_repair {5_5_eco_edit_*.log} {^eco_hold_\d+$}}
 }
-set chain {4_1_tree 4_cts 5_1_global_route 5_route 5_4_repaired}
+set chain {4_1_tree 4_cts 5_1_global_route 5_route 5_4_repaired 5_route_repair 5_route_eco}
 foreach stage $stages {
     if {![dict exists $known $stage]} {
         fail "$stage is no hold repair stage, which are [dict keys $known]"
@@ -44,23 +46,35 @@ foreach name $chain {
     set previous $name
 }
 
-# Read the number of hold buffers that each stage's log reports
+# Sum the hold buffers that each stage's logs report, over its rounds
 set logged {}
 foreach stage $stages {
-    set log $flow_dir/logs/[lindex [dict get $known $stage] 1]
-    if {![file exists $log]} {
-        fail "no log $log"
+    set pattern $flow_dir/logs/[lindex [dict get $known $stage] 1]
+    set logs [lsort [glob -nocomplain $pattern]]
+    if {![llength $logs]} {
+        fail "no log $pattern"
     }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    if {[regexp {RSZ-0032\] Inserted (\d+) hold buffers} $text -> count]} {
-        dict set logged $stage $count
-    } elseif {[regexp {RSZ-0033\] No hold violations found} $text]} {
-        dict set logged $stage 0
-    } else {
-        fail "$log has no hold repair result"
+    set count 0
+    set results 0
+    foreach log $logs {
+        set file [open $log]
+        set text [read $file]
+        close $file
+        foreach {line inserted} [regexp -all -inline {RSZ-0032\] Inserted (\d+) hold buffers} $text] {
+            incr count $inserted
+            incr results
+        }
+        incr results [regexp -all {RSZ-0033\] No hold violations found} $text]
+        foreach {line added} [regexp -all -inline {eco: (\d+) hold buffers added} $text] {
+            incr count $added
+            incr results
+        }
+        incr results [regexp -all {eco: [^\n]*, wrote \S+ unchanged} $text]
     }
+    if {!$results} {
+        fail "no hold repair result in [join $logs {, }]"
+    }
+    dict set logged $stage $count
 }
 
 # Open a database beside the session's own
@@ -161,7 +175,7 @@ proc fanin_kinds {net} {
 # more than one class is also counted as shared.
 set table {}
 foreach stage $stages {
-    lassign [dict get $known $stage] before log
+    lassign [dict get $known $stage] before log buffer_names
     lassign [open_block $flow_dir/$before.odb] before_db before_block
     set names [dict create]
     foreach inst [$before_block getInsts] {
@@ -174,7 +188,7 @@ foreach stage $stages {
     set counts [dict create sram 0 scan 0 port 0 read 0 register 0 shared 0 other 0]
     set found 0
     foreach inst [$block getInsts] {
-        if {[dict exists $names [$inst getName]] || ![regexp {^hold\d+$} [lindex [split [$inst getName] /] end]]} {
+        if {[dict exists $names [$inst getName]] || ![regexp $buffer_names [lindex [split [$inst getName] /] end]]} {
             continue
         }
         incr found

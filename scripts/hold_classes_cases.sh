@@ -66,7 +66,12 @@ judge cut_database "can't read|holds no design"
 # Drop the hold repair result from the log of the tree
 make_case no_result
 sed -i '/RSZ-003[23]/d' "$cases/no_result/logs/4_cts.log"
-judge no_result "has no hold repair result"
+judge no_result "no hold repair result in"
+
+# Drop the last repair round's result from the global routing log, so that the rounds no longer add up
+make_case one_round
+perl -0pi -e 's/(.*)\[INFO RSZ-003[23]\][^\n]*\n/$1/s' "$cases/one_round/logs/5_1_global_route.log"
+judge one_round "(5_1_global_route added [0-9]+ hold buffers to 4_cts, but its log reports|no hold repair result in)"
 
 # Make the log of the tree report one hold buffer more than the database holds
 make_case wrong_count
