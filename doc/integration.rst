@@ -6,38 +6,22 @@ stage of each core. This page tells you how to place it, clock
 it, reset it, power it and connect it. The port behaviour is in the interface
 document and the internal rules in the specification.
 
-The figures on this page are those of run ``route-n7-7``, whose database
-release 1.1 rebuilt byte for byte (``runs/release-1.1.rst``), and of the
-views that the release run of 1.1 built from it. ``make
+The figures on this page are those of run ``route-n7-13``, whose database
+release 1.3 rebuilt byte for byte (``runs/release-1.3.rst``), and of the
+views that the release run of 1.3 built from it. ``make
 integration-figures`` reads them from the final database (or the one named by
 ``CHECK_DATABASE``) and prints each on a line that starts with
 ``integration:``. It stops with ``integration: FAIL`` when a figure can't be
 read, and ``make integration-figures-case`` shows it doing so on a missing
 database and on a database whose ``clk`` port was renamed.
 
-These notes describe releases 1.1 and 1.2, the released blocks. The
-sources of release 1.3 keep the outline, pins, pin order, macro places and
-power grid, but add a fifth checkpoint buffer entry, so the cells, the
-flops (4,584 in 8 chains of 573) and the clock tree change. Its figures
-will replace these once it is signed off.
-
-Release 1.2
------------
-
-Release 1.2 (``runs/release-1.2.rst``) is release 1.1 with one more configuration field, base override
-disable (bit 2 of the configuration register, from ``upd_addr[2]`` of a
-config packet), made by a metal-only ECO on the release 1.1 layout. A back
-end that writes 0 to that address bit sees release 1.1's behaviour. No
-cell was added, removed, moved or resized, and the fill, decaps, power
-grid, reserved tracks and clock trunk are those of release 1.1. Twelve
-spare cells now carry the field's logic, and 146 signal nets were routed
-again on M2 to M7 (``runs/eco-1.rst``). The pins, outline, pin order, LEF
-and the power figures below are unchanged, and the views that ``make
-handoff`` collects at commit ``f1afd26`` are those of the ECO database
-(``build/eco/flow/7_eco.odb``). Its sign-off figures differ from those below
-only slightly: setup +23.4 ps at SS, hold +5.1 ps at FF, a skew of 64.3 ps
-and a latency of 304.4 ps. The used spares are named in the spare list
-that ``make eco-spares`` writes at that commit, and 248 free spares remain.
+Release 1.3 keeps the outline, pins, pin order, macro places, power grid and
+reserved tracks of releases 1.1 and 1.2, so a floorplan made for them takes
+it unchanged. Its cells, its flops (4,584 in 8 chains of 573), its clock tree
+and its port timing are new. Base override disable (bit 2 of the
+configuration register, from ``upd_addr[2]`` of a config packet), which
+release 1.2 added by a metal-only ECO, is part of its RTL. A back end that
+writes 0 to that address bit sees the behaviour of release 1.1.
 
 Outline
 -------
@@ -50,11 +34,11 @@ Core       253.260 x 126.630       (2.160, 2.160)
 ========== ======================= ==================================
 
 The block is a 2:1 rectangle with its long side to the south. It holds
-30,454 placed logic cells and 10 SRAM macros. Besides them it holds 260 spare
-cells with 26 tie cells in 26 clusters for metal-only fixes, 4,218 decaps,
+30,942 placed logic cells and 10 SRAM macros. Besides them it holds 260 spare
+cells with 26 tie cells in 26 clusters for metal-only fixes, 4,088 decaps,
 the well taps and the fill. The spares are named ``spare_<cluster>_<kind>``,
 carry dont_touch and have every input tied low; the README tells how to use
-one. Release 1.2 uses 12 of them and keeps their names.
+one. Release 1.3 uses none of them.
 
 Pins
 ----
@@ -88,7 +72,7 @@ Clock
 (850 MHz). Hold ``test_mode`` and ``scan_en`` low in functional mode.
 
 Your clock tree must balance the block's insertion delay, the time from the
-``clk`` pin to the clock pins of the block's 4,336 flops and 10 macros. The
+``clk`` pin to the clock pins of the block's 4,584 flops and 10 macros. The
 table gives it as a timer computes it from the timing views, with your driver
 ahead of the pin. Earliest is the earliest clock pin at the early derate and
 latest the latest at the late derate, each moved to cover the block's flat
@@ -100,26 +84,26 @@ halfway between its early and late arrival. Balance against the mean.
 Corner Earliest (ps) Midpoint,    Midpoint,    Midpoint,    Latest (ps)
                      min (ps)     mean (ps)    max (ps)
 ====== ============= ============ ============ ============ ============
-SS     139.3         148.2        253.8        288.4        317.3
-TT     107.4         114.1        188.9        214.7        237.3
-FF     90.0          95.5         152.8        178.4        198.2
+SS     137.7         147.4        259.4        306.8        337.1
+TT     102.9         110.2        192.1        231.9        256.1
+FF     83.6          89.5         154.7        192.6        213.5
 ====== ============= ============ ============ ============ ============
 
 With the constraints' driver (``BUFx2_ASAP7_75t_L``) on ``clk``, the
-midpoints counted from the clock source run from 198.1 to 338.3 ps at SS and
-from 123.0 to 200.4 ps at FF, and their spread over the flops alone is
-64.3 ps at SS and 40.4 ps at FF. The SRAM macros' clock pins are the
-earliest: the tree clocks them 51 to 105 ps ahead of the flops' mean
-arrival at SS and 31 to 56 ps at FF, so that their inputs meet hold with
+midpoints counted from the clock source run from 199.0 to 352.2 ps at SS and
+from 118.1 to 214.5 ps at FF, and their spread over the flops alone is
+116.2 ps at SS and 77.2 ps at FF. The SRAM macros' clock pins are the
+earliest: the tree clocks them 55 to 111 ps ahead of the flops' mean
+arrival at SS and 34 to 64 ps at FF, so that their inputs meet hold with
 few buffers.
 
 Port timing
 -----------
 
 The budgets are counted from the mean clock arrival at the block's flops,
-which is 302.8 ps after ``clk`` at SS and 179.2 ps at FF. The constraints
+which is 310.1 ps after ``clk`` at SS and 182.0 ps at FF. The constraints
 take the flop nearest that mean as the reference
-(``u_update/entry[1].table_tag[73]``, at 302.7 ps at SS and 179.3 ps at
+(``u_history/buffer[4].entry_data[230]``, at 310.0 ps at SS and 182.0 ps at
 FF). An input delay is therefore the time from the clock edge at that flop to
 the data at the pin, and an output delay is the time that you need from the
 pin to the next such edge. If your tree gives the fetch unit's registers the
@@ -156,9 +140,7 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop in one of 8 chains, from ``scan_in[k]``
-to ``scan_out[k]``. Release 1.2 has 4,337 flops, in seven chains of 542 and
-one of 543 (chain 2, which holds the ECO's flop), and release 1.1 has eight
-chains of 542. In scan shift mode (``test_mode`` and
+to ``scan_out[k]``. Release 1.3 has 4,584 flops in eight chains of 573. In scan shift mode (``test_mode`` and
 ``scan_en`` high) the period is 10,000 ps (100 MHz), and the shift
 constraints give every port 4,000 ps from the mean clock arrival. The kit's
 scan flop has only an inverted output, so data is inverted at each stage. The
@@ -181,7 +163,7 @@ VSS    M8    horizontal 12     0.288      10.800
 ====== ===== ========== ====== ========== ==========
 
 The sign-off run of
-``route-n7-7`` gives 50.2 mW on the workload and a static IR drop of 1.05% of
+``route-n7-13`` gives 50.5 mW on the workload and a static IR drop of 1.05% of
 the supply, against the 3% that the specification allows the block. Both
 figures are estimates, because they rest on the macros' stated power
 (1.2 mW per 256x64, 2.0 mW per 256x128 and 1.6 mW for the 64x256) and
@@ -266,8 +248,8 @@ A timer sees the ``clk`` pin as a lumped load, while the block's own net
 behind it is a distributed wire that reaches the two first clock buffers at
 slightly different times. Each view's clock-related arcs therefore carry a
 margin, which moves the early arrival of every clock pin to no later and the
-late arrival to no earlier than the flat timing gives. It is at most 7.0 ps
-late and 1.0 ps early.
+late arrival to no earlier than the flat timing gives. It is at most 7.5 ps
+late and 0.6 ps early.
 
 ``make views`` times each mode and corner twice: once flat (final netlist with
 the extracted parasitics and its constraints, driver and load) and once as its
@@ -284,12 +266,12 @@ functional views without the derates and shows the check failing on them.
 ===== ===== ================================ ================================
 Mode  Arcs  Worst optimism (ps)              Worst pessimism (ps)
 ===== ===== ================================ ================================
-func  920   0.07 (hold, ``req_addr[28]``)    6.01 (hold, ``req_flush_tag[4]``)
-shift 920   0.07 (hold, ``req_addr[28]``)    6.01 (hold, ``req_flush_tag[4]``)
+func  920   0.13 (hold, ``upd_addr[8]``)     7.30 (hold, ``req_flush_tag[3]``)
+shift 920   0.13 (hold, ``upd_addr[8]``)     7.30 (hold, ``req_flush_tag[3]``)
 ===== ===== ================================ ================================
 
 The figures are the worst over the three corners, from ``make views`` in
-the release run of 1.1.
+the release build of 1.3.
 In scan shift mode (``test_mode`` and ``scan_en`` high, period 10,000 ps)
 the views carry an arc for every input but ``scan_en`` and ``test_mode`` and
 for every output, the scan ports included. The views and ``make
@@ -297,7 +279,7 @@ scan-timing`` read a copy of the kit's sequential Liberty in which the clock
 gate's rising edge passes with its test enable held high (``runs/shift-1.rst``).
 The shift views handed off with release 1.0.1 were built from the kit's
 Liberty as it is and lack the arcs of seven ``scan_in`` ports and every
-``scan_out`` port; those of release 1.1 have them. ``scan_en``, ``test_mode`` and the unread inputs have no
+``scan_out`` port; those of releases 1.1 to 1.3 have them. ``scan_en``, ``test_mode`` and the unread inputs have no
 arcs in the functional views. The parasitics are extracted once with the
 kit's rules and serve every corner.
 
@@ -319,15 +301,15 @@ Estimates and unchecked items
   do not follow.
 * One extraction serves every corner.
 * In scan shift mode every chain link and scan port is timed (``make
-  scan-timing``). On the release 1.1 database the smallest hold margin is
-  4.7 ps at FF, from ``scan_in[6]`` to the first flop of its chain, and
-  8.5 ps on a chain link. The ``scan_in`` budgets of the Port timing
+  scan-timing``). On the release 1.3 database the smallest hold margin is
+  7.1 ps at SS, from ``scan_in[4]`` to the first flop of its chain, and
+  7.3 ps on a chain link at FF. The ``scan_in`` budgets of the Port timing
   section apply.
 * The reset cycle counts are those of the specification and not figures of
   the layout.
 * Coupling between your wires on the reserved tracks and the block's M6 and
   M7 wiring, which includes the clock trunk, was not analysed.
-* The conformance report of ``route-n7-7`` passes with all three counts at
-  zero (``runs/route-n7-7.conformance.txt``).
+* The conformance report of ``route-n7-13`` passes with all three counts at
+  zero (``runs/route-n7-13.conformance.txt``).
 * The kit gives its decap cells no capacitance, so the block's decoupling
   is not stated.

@@ -114,4 +114,4 @@ buffers too: 521 hold buffers, 454 with the tree, 5 after global routing,
 20 after the first route and 42 in the ECO rounds (3 SRAM input, 133 scan,
 378 port, 7 register).
 
-The release steps follow in a clean clone.
+The release build of commit ``d126db6`` reproduced this database byte for byte (``runs/release-1.3.rst``).
