@@ -81,6 +81,8 @@ at SS, hold +3.2 ps at FF (+7.1 ps at SS, +6.7 ps at TT), clock-pin slew
 lookups in 4 cycles, counted in every window from the first update of each
 stream.
 
-Not checked in this release: ``make model-case`` and ``make views-case``
-were not run on this build, and the hand-off was not read back into a
-top-level design.
+After the hand-off, on the same build, ``make model-case`` failed as it must
+on the SS functional views computed without the derates (423 arcs, up to
+25.4 ps optimistic, setup at ``redir_valid``), and ``make views-case``
+failed each of its eight damaged view sets as it must. The hand-off was not
+read back into a top-level design.
